@@ -1,0 +1,18 @@
+module vfe_reset_sync (
+  input  logic clk,
+  input  logic rst_n,
+  output logic reset
+);
+
+  logic first_stage;
+  logic second_stage;
+
+  // no asynchronous clear: the scan flops have none, so assertion is synchronous too
+  always_ff @(posedge clk) begin
+    first_stage <= rst_n;
+    second_stage <= first_stage;
+  end
+
+  assign reset = ~second_stage;
+
+endmodule
