@@ -123,7 +123,7 @@ The unit counts rows and columns by the configured ``WIDTH`` and ``HEIGHT``.
      - ``STATUS.ROW_LENGTH`` is set; the beat is taken at its counted position
    * - ``tuser`` on any beat
      - a new frame starts at row 0, column 0 with that beat; when the previous frame
-       was not complete, ``STATUS.FRAME`` is set
+       was neither complete nor ended by ``ABORT``, ``STATUS.FRAME`` is set
    * - a beat after the last row of a frame, without ``tuser``
      - the beat is accepted and discarded; ``STATUS.FRAME`` is set
    * - a beat before the first ``tuser`` after reset, or after ``ABORT``
@@ -302,7 +302,11 @@ from the transfer of a command until its reply has been taken.
      - ``BAD_VALUE``
      - ``WRITE`` of a value outside the register's range; nothing changed
 
-For ``FLUSH``, ``SNAPSHOT`` and ``ABORT`` the address is not checked.
+For ``FLUSH``, ``SNAPSHOT`` and ``ABORT`` the address is not checked. Each
+operation acts at the end of the cycle after its command transfer. After an
+``ABORT`` no further pixel of the frame moves into the window, including pixels
+of a beat that was already accepted, so the frame gives the records whose last
+pixel moved before that, which are a leading part of its full list.
 
 Registers
 ---------
@@ -391,13 +395,15 @@ Settings take effect at a frame start
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 ``WIDTH``, ``HEIGHT``, ``THRESHOLD`` and ``HARRIS_K`` are written into pending
-registers, and a read returns the pending value. The unit copies all four into
-the frame's settings at the beat that carries ``tuser``, and every pixel of the
-frame is processed with those settings, at every stage, however long the frame
-stays in the pipeline. A write in mid-frame therefore takes effect at the next
-frame start, and a write that arrives in the same cycle as the ``tuser`` beat is
-accepted takes effect with that frame. The settings in force after reset, until
-the first frame start, are the reset values.
+registers, and a read returns the pending value. A ``WRITE`` reaches its pending
+register at the end of the cycle after its command transfer. The unit copies all
+four pending values into the frame's settings in the cycle in which it accepts
+the beat that carries ``tuser``, and every pixel of the frame is processed with
+those settings, at every stage, however long the frame stays in the pipeline.
+A ``WRITE`` whose command transfer comes 2 or more cycles before the ``tuser``
+beat's transfer therefore takes effect with that frame, and any later one at the
+next frame start. The settings in force after reset, until the first frame
+start, are the reset values.
 
 Requests that meet
 ^^^^^^^^^^^^^^^^^^

@@ -1,0 +1,122 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work, by
+working concrete cases through it. A second set of cases was worked later on
+the specification. Each finding below was shown with its failing case, and the
+fix is part of the specification. The last column names the bench run or the
+flow run that covers it; the bench runs are described in the testbench's own
+README.
+
+Findings on the plan
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A FAST score saturated to 8 bits ties at 255 on every corner of a 200-on-50
+       square at threshold 20, and strict suppression then keeps none of them.
+     - high
+     - The score is the excess sum shifted down by 4, which fits 8 bits without
+       saturating.
+     - bench ``test=corners`` (case ``squares``)
+   * - R2
+     - A frame number taken at output time gives a record of frame f, still queued
+       when frame f+1 starts, the tag of f+1.
+     - high
+     - The frame tag is stored with the record when it is formed.
+     - bench ``test=frames`` (case ``back_to_back``, keypoint port held off
+       across each frame start)
+   * - R3
+     - Keypoints two columns apart complete faster than three-beat records leave,
+       so a queued record can exceed 20 cycles, and Harris depth was not counted.
+     - high
+     - Bypass to the output register when the list is empty and the output idle;
+       Harris runs ahead of the centre. The 20-cycle bound applies to a record
+       that finds no earlier record waiting, and each record ahead adds up to 3.
+     - bench ``test=workload`` figures, ``test=burst``
+   * - R4
+     - Scores in row 7 and column 7 were never written when the centre's range
+       gated the score write, so centres in rows 7 and 8 read stale scores.
+     - high
+     - Every score whose circle lies in the frame is written; the centre range
+       gates only records.
+     - bench ``test=corners`` (corners at row 7, column 7 and at W-8, H-8, frame
+       64 x 16); gate simulation from random memory contents
+   * - R5
+     - A snapshot of the compare bits alone makes the score stage read a window
+       that has moved on.
+     - high
+     - The snapshot registers the bright and dark flags and the excess of every
+       circle pixel together.
+     - bench ``test=gaps`` (random valid gaps) and ``test=workload`` (full rate)
+   * - R6
+     - A synthesised ``>`` comparator needs an equality term to become ``>=``,
+       about 64 gates for the tie-break change, beyond the 30 allowed.
+     - high
+     - The eight comparators are a kept hierarchy of MSB-first chains with a named
+       least-significant term; spares within 30 um; 60 ps of slack reserved.
+     - stepping B respin run
+   * - R7
+     - A ready register cleared only by the synchronised reset accepts a beat or
+       command in a cycle in which the logic behind it is already in reset.
+     - high
+     - Every ready and valid output is ANDed with the inverted synchronised reset;
+       the interface specification states which cycles accept.
+     - bench ``test=reset``
+   * - R8
+     - Accepting a beat only as its last pixel leaves gives 9 cycles per 8 pixels,
+       2,304 cycles for a 2,048-pixel row.
+     - high
+     - The next beat is accepted as pixel 6 leaves, with ``tready`` decoded from the
+       registered lane.
+     - bench ``test=workload`` (``row_cycles``)
+   * - R9
+     - Ten macros with six 20 um channels need 303.7 um, more than the 300 um core.
+     - medium
+     - The end macros turn their pin-less edges to the core edges, leaving five
+       shared channels.
+     - floorplan run; the floorplan check in CI
+   * - R10
+     - A 40 um spare lattice cannot land in every macro channel, leaving staging
+       registers more than 30 um from a spare.
+     - medium
+     - A column of spare clusters runs up every channel; the lattice covers only
+       the logic strip.
+     - spare-reach script on the placed database
+
+Cases on the specification
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - A corner with an excess sum of 9 to 15 (threshold 20, centre 100, nine
+       circle pixels at 121) scores 9 >> 4 = 0, the same as no corner, and strict
+       suppression of 0 against 0 drops it.
+     - high
+     - The score of a passing position is rounded up, (E + 15) >> 4, so it lies
+       between 1 and 255 and 0 means no corner.
+     - bench ``test=corners`` (case ``weak_corner``); model check
+   * - S2
+     - A threshold written between two rows of scores lets one frame compare
+       scores made with different thresholds, and a width written in mid-row
+       breaks the row wrap.
+     - high
+     - Settings are pending until the next frame start, and each frame carries
+       its own settings through every stage.
+     - bench ``test=settings``
