@@ -133,10 +133,12 @@ The unit counts rows and columns by the configured ``WIDTH`` and ``HEIGHT``.
        least 8 beats
 
 The pixel port never holds ``tready`` low except during reset and while the
-unpacker still holds pixels of the current beat. One beat is unpacked a cycle a
-pixel, and the next beat is accepted in the cycle in which the current beat's
-pixel 6 is unpacked, so a stream with ``tvalid`` held high moves one pixel every
-cycle with no gap between beats. Discarded beats are unpacked at the same rate.
+unpacker still holds pixels of the current beat. One pixel of the beat moves
+into the window each cycle, and the next beat is accepted in the cycle in which
+the current beat's last pixel is taken, so a stream with ``tvalid`` held high
+moves one pixel every cycle with no gap between beats. A beat accepted in cycle
+T advances its pixel l (0 to 7) in cycle T + 2 + l. Discarded beats are unpacked
+at the same rate.
 
 Keypoint records
 ----------------

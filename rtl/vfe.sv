@@ -82,6 +82,7 @@ module vfe #(
   vfe_pixel_in u_pixel_in (
     .clk               (clk),
     .reset             (reset),
+    .scan_en           (scan_en),
     .s_axis_pix_tdata  (s_axis_pix_tdata),
     .s_axis_pix_tvalid (s_axis_pix_tvalid),
     .s_axis_pix_tready (s_axis_pix_tready),
@@ -189,7 +190,7 @@ module vfe #(
     .window          (window),
     .window_valid    (window_valid),
     .window_position (window_position),
-    .read_sequence   (decision_position.sequence),
+    .read_sequence   (decision_position.sequence_number),
     .response        (harris_response),
     .saturated       (harris_saturated)
   );

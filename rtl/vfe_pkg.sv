@@ -11,7 +11,7 @@ package vfe_pkg;
     logic [7:0]  frame_tag;
     logic [7:0]  threshold;
     logic [7:0]  harris_k;
-    logic [2:0]  sequence;
+    logic [2:0]  sequence_number;
   } position_t;
 
   localparam int WINDOW_SIDE = 15;
