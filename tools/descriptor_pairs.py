@@ -22,14 +22,17 @@ def _random_words(seed):
 
 
 def pairs():
-    """256 pairs of (row, column) offsets within -7..7, the two of a pair unequal."""
+    """256 distinct pairs of (row, column) offsets within -7..7, the two of a pair unequal."""
     words = _random_words(SEED)
     table = []
+    taken = set()
     while len(table) < PAIRS:
         first = next(words) % (SIDE * SIDE)
         second = next(words) % (SIDE * SIDE)
-        if first == second:
+        # a repeated or swapped pair would only copy or invert another bit
+        if first == second or (first, second) in taken or (second, first) in taken:
             continue
+        taken.add((first, second))
         table.append((divmod(first, SIDE), divmod(second, SIDE)))
     return [((a[0] - RADIUS, a[1] - RADIUS), (b[0] - RADIUS, b[1] - RADIUS)) for a, b in table]
 
