@@ -24,7 +24,27 @@
   "inc": [],
   "clocks": [{"port": "clk", "period_ns": 0.909, "target_ns": 0.909}],
   "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "bench": null,
+  "bench": {
+    "top": "vfe_tb",
+    "files": ["tb/vfe_tb_pkg.sv", "tb/vfe_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=gaps +seed=1",
+      "+test=gaps +seed=2",
+      "+test=commands",
+      "+test=list_full",
+      "+test=errors",
+      "+test=reset",
+      "+test=corners",
+      "+test=settings",
+      "+test=frames",
+      "+test=burst",
+      "+test=kp_backpressure"
+    ]
+  },
   "spec": "doc/specification.rst",
   "model": "model/vfe_model.py",
   "macros": ["fakeram_256x128", "fakeram_256x64", "fakeram7_256x256"],
