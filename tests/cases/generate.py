@@ -261,6 +261,14 @@ def random_frames():
     fill(image, 12, 30, 24, 64, 255)
     fill(image, 0, 28, 12, 30, 255)
     frames.append(frame(image, 20, 255))
+
+    # keypoints next to a position on the other side of the clip, so that a
+    # response read from the neighbouring slot shows
+    image = canvas(64, 24, 0)
+    fill(image, 8, 25, 12, 34, 255)
+    fill(image, 2, 33, 16, 35, 255)
+    fill(image, 12, 5, 19, 6, 200)
+    frames.append(frame(image, 20, 255))
     return frames
 
 
