@@ -1,0 +1,330 @@
+Physical design
+===============
+
+The unit is hardened flat in ASAP7. Ten SRAMs stand in one row along the north
+edge of a 2:1 core, in the order in which data flows through them, and the
+logic lies in a strip below them that runs the same way: pixel input at the
+west edge, then the window, FAST, Harris and the descriptor under the line
+buffers, suppression under the score buffer, and the keypoint list and record
+output at the east end. The flow is a set of OpenROAD stages under make,
+described at the end of this document.
+
+Floorplan
+---------
+
+Core outline
+^^^^^^^^^^^^
+
+The core is sized at the first synthesis for a starting utilization of 46%,
+counted as standard-cell and macro area over core area. The floorplan script
+reads both areas from the synthesized netlist, before scan flops replace the
+plain ones.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - quantity
+     - value
+     - note
+   * - standard cells at synthesis (cell outlines)
+     - 6,790 um²
+     - 54,118 cells, 7,738 of them flops
+   * - macros
+     - 14,731 um²
+     - ten SRAMs
+   * - core area at 46%
+     - 46,784 um²
+     -
+   * - core, 2:1
+     - 306.720 x 153.360 um
+     - 47,039 um²
+   * - starting utilization
+     - 45.8%
+     -
+   * - die
+     - 311.040 x 157.680 um
+     - 2.16 um margin
+
+The height is rounded to a multiple of 2.16 um, which is both a whole number of
+rows (0.27 um) and of M4 tracks (0.048 um). Every macro is flush with the north
+core edge, so its origin, and with it each pin on its west or east edge, then
+lies on an M4 track. The width is rounded to 0.432 um, a multiple of the site
+width (0.054 um) and of the M5 pitch (0.048 um).
+
+Macro row
+^^^^^^^^^
+
+Every SRAM has all its pins on one long edge, the west edge in its own
+orientation. The macros alternate between the mirrored orientation (``MY``,
+pins east) and the plain one (``R0``, pins west), starting with ``MY`` at the
+west end. The two end macros thus turn their pin-less edges to the core edges,
+and the others pair up with their pin-less edges abutted, so that every pin
+edge faces one of five channels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 44 24 12 12
+
+   * - slot
+     - instance
+     - macro
+     - size (um)
+     - pins
+   * - 0
+     - ``u_line_buffer.u_bank0``
+     - ``fakeram_256x128``
+     - 16.72 x 84
+     - east
+   * - 1, 2
+     - ``u_line_buffer.u_bank1``, ``u_bank2``
+     - ``fakeram_256x128``
+     - 16.72 x 84
+     - west, east
+   * - 3, 4
+     - ``u_line_buffer.u_bank3``, ``u_bank4``
+     - ``fakeram_256x128``
+     - 16.72 x 84
+     - west, east
+   * - 5, 6
+     - ``u_line_buffer.u_bank5``, ``u_bank6``
+     - ``fakeram_256x128``
+     - 16.72 x 84
+     - west, east
+   * - 7, 8
+     - ``u_suppress.u_score_buffer``, ``u_keypoint_list.u_info_memory``
+     - ``fakeram_256x128``, ``fakeram_256x64``
+     - 16.72 x 84, 16.72 x 42
+     - west, east
+   * - 9
+     - ``u_keypoint_list.u_descriptor_memory``
+     - ``fakeram7_256x256``
+     - 33.25 x 84
+     - west
+
+The macros take 183.73 um of the 306.72 um row. The remaining 122.99 um is
+divided among the five channels, which come to 24.6 um each after each macro is
+snapped to the site grid. A line-buffer channel holds the read and write
+staging registers of two macros, 512 flops or about 190 um² of its 2,070 um².
+The half-height ``fakeram_256x64`` leaves a 16.72 x 42 um pocket open to the
+last channel and the strip.
+
+Keep-outs
+^^^^^^^^^
+
+Each macro has a 2 um halo on every side. No row runs through it, and a hard
+placement blockage over it keeps the global placer off the macro edges. The
+bottom 10 um of every channel, where its wires enter the logic strip, is a soft
+blockage, so only buffers can be placed there. The logic strip below the halos
+is 67.4 um tall.
+
+Pins
+----
+
+Pins are placed by script on the die edge, spread evenly over their range and
+snapped to the nearest track.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 10 26 20
+
+   * - interface
+     - edge
+     - layer
+     - range
+     - pitch
+   * - pixels, then commands, then replies (200 pins, north to south)
+     - west
+     - M4
+     - the logic strip, y 4.2 to 69.5 um
+     - 0.33 um
+   * - keypoints (131 pins)
+     - east
+     - M4
+     - the logic strip
+     - 0.50 um
+   * - ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out`` (35 pins)
+     - south
+     - M5
+     - x 2.6 to 19.0 um
+     - 0.48 um
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 20 46
+
+   * - layer
+     - width (um)
+     - pitch (um)
+     - role
+   * - M1, M2
+     - 0.018
+     - 0.54
+     - rails and followpins, as the platform has them
+   * - M5
+     - 0.12
+     - 5.4
+     - straps over the logic and over every SRAM, joined to the SRAMs' M4 rails
+   * - M6
+     - 0.288
+     - 5.4
+     - straps
+   * - M7
+     - 0.544
+     - 21.6
+     - joins M6 to the mesh
+   * - M8, M9
+     - 1.6
+     - 21.6
+     - mesh, power only; block pins on M9
+
+The platform gives M8 and M9 no resistance, so every stage that loads the
+design sets them to the extraction rules' 8.4e-3 and 8.9e-3 with
+``set_layer_rc``. The via arrays between M6 and M7 use a cut pitch of
+0.078 um and those between M8 and M9 one of 0.114 um, because the default
+arrays break the cut spacing rules.
+
+Signals route on M2 to M7; M1 is used only inside cells.
+
+Clocking
+--------
+
+The clock enters at the south-west corner. A buffered trunk on M5 and M6, with
+double width and double spacing, runs to the centroid of the registers, which
+the channels pull up to (173, 81) um, 250 um from the pin. The tree builder
+takes over from there with clock wires estimated on M5. The SRAM clock pins
+hang on the register tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - part of the insertion delay, slow corner
+     - budget (ps)
+   * - trunk, four BUFx12 stages and 250 um of M5
+     - 120
+   * - tree from the centroid to 8,055 sinks, five levels
+     - 175
+   * - clock gate
+     - 40
+   * - total, against 350
+     - 335
+
+The margin is 15 ps, so SLVT clock buffers are planned if the first tree
+misses. Skew over
+the registers' clock pins must stay within 80 ps, and the registers on port
+paths within 45 ps (5% of the period) of the mean arrival.
+
+Port budgets
+------------
+
+External delays count from the mean clock arrival at the registers. What is
+left of the period, after the external delay and the 27 ps setup uncertainty,
+is the budget inside the unit for the port buffer, the wire to the edge and the
+register's setup or clock-to-output time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - interface
+     - edge
+     - external (ps)
+     - inside (ps)
+   * - pixels
+     - west
+     - 365
+     - 517
+   * - commands, replies
+     - west
+     - 455
+     - 427
+   * - keypoints
+     - east
+     - 410
+     - 472
+   * - clock, reset and test ports, function mode
+     - south-west
+     - 365
+     - 517
+   * - every port, shift mode (5.0 ns)
+     -
+     - 1000
+     - 3973
+
+``rst_n`` is asynchronous at the pin and goes only to the first stage of
+``u_reset_sync``. It is bounded to 300 ps by ``set_max_delay
+-ignore_clock_latency`` and has no hold check.
+
+Scan and spares
+---------------
+
+After the floorplan every ``DFFHQN`` becomes the ``SDFH`` of the same size and
+flavour, its scan enable on ``scan_en``. After global placement the flops are
+stitched by location into 16 chains between ``scan_in[i]`` and ``scan_out[i]``.
+The flops are split by x into 16 columns of equal count. Each chain climbs the
+west half of its column and comes down the east half, so that both of its ends
+lie near the south edge. No chain ends on the first stage of a synchroniser.
+``SDFH`` has only an inverted output, so every chain inverts between flops.
+
+Spare clusters are placed after global placement and before the chains are
+stitched. A cluster holds one each of ``NAND2x1``, ``NOR2x1``, ``INVx1``,
+``AOI22x1``, ``OAI21x1``, ``AO22x1`` and ``XNOR2x1``, and two ``SDFHx1``, all
+RVT, with a tie cell for their inputs. The gates and ties are ``dont_touch``.
+The flops stay free for the tree builder, on ``clk`` and in the chains. Clusters
+stand in a column up every channel, six of them around the suppression
+comparators, and on a lattice over the logic strip that is no coarser than
+40 um and dense enough for spares to reach 2.5% of the standard-cell area.
+
+Flow
+----
+
+``make place`` runs the stages below. Each one writes its database and its log
+into its own folder under ``BUILD`` (default ``build``). A stage is run again
+only when the hash of its inputs and settings changes. The settings are in
+``flow/config.mk``, grouped by stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 32 50
+
+   * - stage
+     - scripts
+     - work
+   * - ``synth``
+     - ``synth.tcl``
+     - Yosys, units mapped apart and counted, then flattened
+   * - ``floorplan``
+     - ``floorplan.py``, ``scan.py``
+     - outline, macro row, blockages, tracks, taps, scan flops
+   * - ``pins``
+     - ``pins.py``
+     - pin placement
+   * - ``pdn``
+     - ``pdn.tcl``
+     - power grid
+   * - ``global_place``
+     - ``global_place.tcl``
+     - port buffers, timing-driven global placement
+   * - ``spares``
+     - ``spares.py``, ``scan.py``
+     - spare clusters, chains
+   * - ``resize``
+     - ``resize.tcl``
+     - electrical repair, setup repair
+   * - ``detail_place``
+     - ``detail_place.tcl``, ``report.tcl``
+     - detailed placement, timing at the slow corner with ideal clocks
+
+``make ci-place`` builds through the ``spares`` stage and fails on an
+unconstrained endpoint, an SDC name that matches nothing, a macro outside the
+core or on another macro, or an unconnected supply. ``flow/check_floorplan.py``
+then holds the database and the settings to the floorplan and scan targets:
+aspect ratio and starting utilization, macro order, orientation, grid and
+edges, blockages and halos, pin edges, routing layers against the locked top
+layer, the chains, and the spare share and reach. ``make check-floorplan-bad``
+runs it on the edits in ``tests/cases/floorplan_bad.json`` (a turned macro and
+two pins on the wrong edges) and passes only if the check fails.
