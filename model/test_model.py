@@ -119,8 +119,15 @@ def vertical_edge():
 def test_harris_vertical_edge():
     # gx is 40 in columns 7 and 8 and 0 elsewhere, gy is 0: A = (5 * 2 * 1600) >> 4 = 1000
     # R = -((10 * 1000 * 1000) >> 8) = -39062, and -39062 >> 4 = -2442
-    assert harris(vertical_edge(), 8, 8, 10) == (-2442, False)
-    assert harris(vertical_edge(), 8, 8, 0) == (0, False)
+    assert harris(vertical_edge(), 8, 8, 10, 5) == (-2442, False)
+    assert harris(vertical_edge(), 8, 8, 0, 5) == (0, False)
+
+
+def test_harris_vertical_edge_size_three():
+    # three rows of columns 7 and 8: A = (3 * 2 * 1600) >> 4 = 600
+    # R = -((10 * 600 * 600) >> 8) = -14062, and -14062 >> 2 = -3516
+    assert harris(vertical_edge(), 8, 8, 10, 3) == (-3516, False)
+    assert harris(vertical_edge(), 8, 8, 10) == (-3516, False)
 
 
 def test_harris_corner_is_positive():
@@ -137,6 +144,7 @@ def test_harris_clips_on_strong_edges():
     image = [[255 if x % 4 >= 2 else 0 for x in range(16)] for _ in range(16)]
     assert harris(image, 8, 8, 255, 7) == (-(1 << 23), True)
     assert harris(image, 8, 8, 255, 5) == (-(1 << 23), True)
+    assert harris(image, 8, 8, 255, 3) == (-(1 << 23), True)
     response, saturated = harris(image, 8, 8, 10, 5)
     assert not saturated
     assert -(1 << 23) < response < -(1 << 20)

@@ -15,6 +15,7 @@ CIRCLE = (
 )
 ARC = 9
 BORDER = 7
+HARRIS_SIZE = 3
 PAIR_TABLE = pairs()
 RESPONSE_MIN = -(1 << 23)
 RESPONSE_MAX = (1 << 23) - 1
@@ -84,7 +85,7 @@ def gradients(image, v, u):
     return gx, gy
 
 
-def harris_sums(image, y, x, size=5):
+def harris_sums(image, y, x, size=HARRIS_SIZE):
     half = (size - 1) // 2
     sum_xx = 0
     sum_yy = 0
@@ -98,13 +99,13 @@ def harris_sums(image, y, x, size=5):
     return sum_xx >> 4, sum_yy >> 4, sum_xy >> 4
 
 
-def harris(image, y, x, k, size=5):
+def harris(image, y, x, k, size=HARRIS_SIZE):
     if size not in (3, 5, 7):
         raise ValueError(f"HARRIS_SIZE {size} is not 3, 5 or 7")
     a, b, c = harris_sums(image, y, x, size)
     trace = a + b
     full = a * b - c * c - ((k * trace * trace) >> 8)
-    response = full >> 4
+    response = full >> (size - 1)
     clipped = min(max(response, RESPONSE_MIN), RESPONSE_MAX)
     return clipped, clipped != response
 
@@ -156,7 +157,7 @@ class Record:
         )
 
 
-def frame_records(image, t, k, tag, size=5, pixels=None):
+def frame_records(image, t, k, tag, size=HARRIS_SIZE, pixels=None):
     height = len(image)
     width = len(image[0])
     if pixels is None:
@@ -188,7 +189,7 @@ class Frame:
     threshold: int = 20
     harris_k: int = 10
     beats: list = field(default_factory=list)
-    harris_size: int = 5
+    harris_size: int = HARRIS_SIZE
 
     def check(self):
         if self.width % LANES or not 64 <= self.width <= 2048:

@@ -1,5 +1,5 @@
 module vfe #(
-  parameter int HARRIS_SIZE = 5
+  parameter int HARRIS_SIZE = 3
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -34,7 +34,8 @@ module vfe_harris
   localparam int SQUARE_LOW = SQUARE_WIDTH / 2;
   localparam int SQUARE_HIGH = SQUARE_WIDTH - SQUARE_LOW;
   localparam int DIFFERENCE_WIDTH = SQUARE_WIDTH + 2;
-  localparam int UNCLIPPED_WIDTH = DIFFERENCE_WIDTH - 4;
+  localparam int RESPONSE_SHIFT = SIZE - 1;
+  localparam int UNCLIPPED_WIDTH = DIFFERENCE_WIDTH - RESPONSE_SHIFT;
 
   // pipeline valid flags
   logic gradient_valid;
@@ -307,7 +308,7 @@ module vfe_harris
   assign difference = DIFFERENCE_WIDTH'(weight_determinant)
                     - DIFFERENCE_WIDTH'({weight_high, {(SQUARE_LOW - 8){1'b0}}})
                     - DIFFERENCE_WIDTH'(weight_low);
-  assign unclipped = difference[DIFFERENCE_WIDTH-1:4];
+  assign unclipped = difference[DIFFERENCE_WIDTH-1:RESPONSE_SHIFT];
   assign overflow = (unclipped[UNCLIPPED_WIDTH-1:23] != {(UNCLIPPED_WIDTH - 23){unclipped[23]}});
 
   always_comb begin
