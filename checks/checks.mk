@@ -1,0 +1,61 @@
+CHECK_PYTHON = PYTHONDONTWRITEBYTECODE=1 python3
+CHECKS_WORK ?= $(BUILD)/checks
+export CHECKS_WORK
+CHECKS = check-scan-shift check-reset check-clock-tree check-slvt check-utilization check-spares
+
+.PHONY: checks checks-bad $(CHECKS) $(CHECKS:%=%-bad)
+
+# every check runs, and the target fails if any did
+checks:
+	@failed=0; for target in $(CHECKS); do $(MAKE) --no-print-directory $$target || failed=1; done; exit $$failed
+
+checks-bad:
+	@failed=0; for target in $(CHECKS:%=%-bad); do $(MAKE) --no-print-directory $$target || failed=1; done; \
+	  exit $$failed
+
+check-scan-shift:
+	$(CHECK_PYTHON) checks/scan_shift.py
+
+check-reset:
+	$(CHECK_PYTHON) checks/reset_four_state.py
+
+check-clock-tree:
+	$(CHECK_PYTHON) checks/clock_tree.py
+
+check-slvt:
+	$(CHECK_PYTHON) checks/slvt_share.py
+
+check-utilization:
+	$(CHECK_PYTHON) checks/utilization.py
+
+check-spares:
+	$(CHECK_PYTHON) checks/spare_cells.py
+
+# Each planted fault must fail its check for the reason planted, not for a missing input.
+# $(call expect_failure,command), with the result line matching EXPECTED
+expect_failure = @mkdir -p $(CHECKS_WORK); status=0; $(1) >$(CHECKS_WORK)/$@.txt 2>&1 || status=$$?; \
+  cat $(CHECKS_WORK)/$@.txt; test $$status -ne 0 && grep -Eq '$(EXPECTED)' $(CHECKS_WORK)/$@.txt
+
+check-scan-shift-bad: EXPECTED = ^CHECK scan_shift: FAIL .*no pattern through chain
+check-scan-shift-bad:
+	$(call expect_failure,$(CHECK_PYTHON) checks/scan_shift.py --break-chain)
+
+check-reset-bad: EXPECTED = ^CHECK reset_four_state: FAIL synth: [1-9][0-9]* unknown
+check-reset-bad:
+	$(call expect_failure,$(CHECK_PYTHON) checks/reset_four_state.py --unreset)
+
+check-clock-tree-bad: EXPECTED = ^CHECK clock_tree: FAIL insertion/skew
+check-clock-tree-bad:
+	$(call expect_failure,$(CHECK_PYTHON) checks/clock_tree.py --corners fast --modes func --plant-delay 200)
+
+check-slvt-bad: EXPECTED = ^CHECK slvt_share: FAIL stage
+check-slvt-bad:
+	$(call expect_failure,$(CHECK_PYTHON) checks/slvt_share.py --swap 0.3)
+
+check-utilization-bad: EXPECTED = ^CHECK utilization: FAIL floorplan starting
+check-utilization-bad:
+	$(call expect_failure,$(CHECK_PYTHON) checks/utilization.py --stages floorplan --grow 0.2)
+
+check-spares-bad: EXPECTED = ^CHECK spare_cells: FAIL stage .*cells over
+check-spares-bad:
+	$(call expect_failure,$(CHECK_PYTHON) checks/spare_cells.py --drop-channel 2)
