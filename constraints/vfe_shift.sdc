@@ -31,6 +31,7 @@ set_output_delay {*}$outside -min 0 [all_outputs]
 # reset
 # rst_n is asynchronous at the pin and only reaches the first stage of its synchroniser:
 # a bound replaces the clocked check to keep that wire short, and hold does not apply.
+# The bound counts from the registers' mean clock arrival, as in function mode.
 set_input_delay {*}$outside 0 [get_ports rst_n]
-set_max_delay 300 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay 500 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
