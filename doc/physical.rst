@@ -18,7 +18,8 @@ Core outline
 The core is sized at the first synthesis for a starting utilization of 46%,
 counted as standard-cell and macro area over core area. The floorplan script
 reads both areas from the synthesized netlist, before scan flops replace the
-plain ones.
+plain ones. The figures below are from the synthesis with ``HARRIS_SIZE`` 3 at
+commit 579b3e8.
 
 .. list-table::
    :header-rows: 1
@@ -28,22 +29,22 @@ plain ones.
      - value
      - note
    * - standard cells at synthesis (cell outlines)
-     - 6,790 um²
-     - 54,118 cells, 7,738 of them flops
+     - 6,314 um²
+     - 50,604 cells, 7,485 of them flops
    * - macros
      - 14,731 um²
      - ten SRAMs
    * - core area at 46%
-     - 46,784 um²
+     - 45,720 um²
      -
    * - core, 2:1
-     - 306.720 x 153.360 um
-     - 47,039 um²
+     - 302.400 x 151.200 um
+     - 45,723 um²
    * - starting utilization
-     - 45.8%
+     - 46.0%
      -
    * - die
-     - 311.040 x 157.680 um
+     - 306.720 x 155.520 um
      - 2.16 um margin
 
 The height is rounded to a multiple of 2.16 um, which is both a whole number of
@@ -102,10 +103,10 @@ edge faces one of five channels.
      - 33.25 x 84
      - west
 
-The macros take 183.73 um of the 306.72 um row. The remaining 122.99 um is
-divided among the five channels, which come to 24.6 um each after each macro is
+The macros take 183.73 um of the 302.40 um row. The remaining 118.67 um is
+divided among the five channels, which come to 23.7 um each after each macro is
 snapped to the site grid. A line-buffer channel holds the read and write
-staging registers of two macros, 512 flops or about 190 um² of its 2,070 um².
+staging registers of two macros, 512 flops or about 190 um² of its 1,990 um².
 The half-height ``fakeram_256x64`` leaves a 16.72 x 42 um pocket open to the
 last channel and the strip.
 
@@ -192,11 +193,15 @@ Signals route on M2 to M7; M1 is used only inside cells.
 Clocking
 --------
 
-The clock enters at the south-west corner. A buffered trunk on M5 and M6, with
-double width and double spacing, runs to the centroid of the registers, which
-the channels pull up to (173, 81) um, 250 um from the pin. The tree builder
-takes over from there with clock wires estimated on M5. The SRAM clock pins
-hang on the register tree.
+The clock enters at the south-west corner. The tree builder's root wire runs
+from the pin towards the centroid of the registers, which the channels pull up
+to about (173, 81) um, 250 um from the pin; it is buffered by the tree builder's
+clock net repair and then given a double-width, double-spacing rule. Below it
+the tree is built with clock wires estimated on M5 and SLVT clock buffers,
+because an LVT tree missed the insertion budget. The SRAM clock pins are taken
+off the tree while it is built and hung on the register tree afterwards, about
+60 ps ahead of the registers' mean arrival, which covers their hold time and
+helps their read.
 
 .. list-table::
    :header-rows: 1
@@ -204,19 +209,19 @@ hang on the register tree.
 
    * - part of the insertion delay, slow corner
      - budget (ps)
-   * - trunk, four BUFx12 stages and 250 um of M5
+   * - root wire, four BUFx12 stages and 250 um of M5
      - 120
-   * - tree from the centroid to 8,055 sinks, five levels
+   * - tree from the centroid to about 8,000 sinks, five levels
      - 175
    * - clock gate
      - 40
    * - total, against 350
      - 335
 
-The margin is 15 ps, so SLVT clock buffers are planned if the first tree
-misses. Skew over
-the registers' clock pins must stay within 80 ps, and the registers on port
-paths within 45 ps (5% of the period) of the mean arrival.
+Skew over the registers' clock pins must stay within 80 ps, and the registers
+on port paths within 45 ps (5% of the period) of the mean arrival. The trees
+that were tried and what each gave are in the clock-tree run record under
+``runs/``.
 
 Port budgets
 ------------
