@@ -36,7 +36,7 @@ PDN_SETTINGS = PDN_PIN_LAYER MACRO_HALO
 PLACE_SETTINGS = PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER SETUP_MARGIN_PS SLOW_LIBS THREADS
 SPARES_SETTINGS = SCAN_FLOP SCAN_CHAINS SPARE_PITCH SPARE_SHARE PORT_BUFFER MACRO_HALO
 
-.PHONY: all synth floorplan pins pdn global_place spares resize place detail_place ci-place check-floorplan \
+.PHONY: all ci synth floorplan pins pdn global_place spares resize place detail_place ci-place check-floorplan \
   check-floorplan-bad libs clean FORCE
 all: place
 
@@ -130,9 +130,15 @@ check-floorplan: $(BUILD)/spares/$(DESIGN).odb
 check-floorplan-bad: $(BUILD)/spares/$(DESIGN).odb
 	! $(OPENROAD_PYTHON) flow/check_floorplan.py $< --mutate tests/cases/floorplan_bad.json 2>&1 | $(UNLEAK)
 
+# the test command: every CI step, each run even after a failure, then the count
+ci:
+	BUILD=$(BUILD) tools/ci_steps.sh
+
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pins $(BUILD)/pdn $(BUILD)/global_place $(BUILD)/spares \
 	  $(BUILD)/resize $(BUILD)/detail_place $(BUILD)/stamps
 
 FORCE:
 
+include flow/backend.mk
+include checks/checks.mk

@@ -1,0 +1,133 @@
+# clock tree
+CLOCK_WIRE_LAYER ?= M5
+CLOCK_GATE_CELL ?= ICGx2_ASAP7_75t_L
+CTS_ROOT_BUFFER ?= BUFx12f_ASAP7_75t_SL
+CTS_BUFFERS ?= BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+CTS_CLUSTER_SIZE ?= 30
+CTS_CLUSTER_DIAMETER ?= 60
+CLOCK_BALANCE_WINDOW_PS ?= 30
+CLOCK_DELAY_BUFFER ?= BUFx2_ASAP7_75t_L
+CLOCK_DELAY_STEP_PS ?= 18
+SRAM_CLOCK_BUFFER ?= BUFx12f_ASAP7_75t_SL
+SRAM_CLOCK_OFFSET_PS ?= 60
+SRAM_CLOCK_REACH ?= 120
+HOLD_MARGIN_PS ?= 15
+SLEW_MARGIN_PERCENT ?= 10
+PORT_HOLD_MARGIN_PS ?= 40
+
+# global route
+CLOCK_MIN_ROUTING_LAYER ?= M4
+LAYER_ADJUSTMENTS ?= M2 0.45 M3 0.30 M4 0.25 M5 0.20 M6 0.15 M7 0.15
+
+# ECO on the routed database
+ECO_HOLD_MARGIN_PS ?= 5
+ECO_SETUP_MARGIN_PS ?= 5
+
+# finish
+FILL_CELLS ?= $(foreach vt,L SL R,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
+RCX_RULES ?= $(PLATFORM_DIR)/rcx_patterns.rules
+KLAYOUT_TECH ?= $(PLATFORM_DIR)/KLayout/asap7.lyt
+GDS_FILES ?= $(foreach vt,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_ALLOW_EMPTY ?= fakeram.*
+SIGNOFF_CONFIG ?= signoff/vfe.toml
+
+export ECO_HOLD_MARGIN_PS ECO_SETUP_MARGIN_PS
+export CLOCK_WIRE_LAYER CLOCK_GATE_CELL CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER
+export CLOCK_BALANCE_WINDOW_PS CLOCK_DELAY_BUFFER CLOCK_DELAY_STEP_PS
+export SRAM_CLOCK_BUFFER SRAM_CLOCK_REACH SRAM_CLOCK_OFFSET_PS HOLD_MARGIN_PS SLEW_MARGIN_PERCENT PORT_HOLD_MARGIN_PS LAYER_ADJUSTMENTS CLOCK_MIN_ROUTING_LAYER FILL_CELLS RCX_RULES GDS_ALLOW_EMPTY
+
+CTS_SETTINGS = $(PLACE_SETTINGS) FAST_LIBS CLOCK_WIRE_LAYER CLOCK_GATE_CELL CTS_ROOT_BUFFER CTS_BUFFERS \
+  CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CLOCK_BALANCE_WINDOW_PS CLOCK_DELAY_BUFFER CLOCK_DELAY_STEP_PS \
+  SRAM_CLOCK_BUFFER SRAM_CLOCK_REACH SRAM_CLOCK_OFFSET_PS HOLD_MARGIN_PS SLEW_MARGIN_PERCENT
+GLOBAL_ROUTE_SETTINGS = $(CTS_SETTINGS) LAYER_ADJUSTMENTS CLOCK_MIN_ROUTING_LAYER PORT_HOLD_MARGIN_PS
+DETAIL_ROUTE_SETTINGS = $(GLOBAL_ROUTE_SETTINGS)
+FINAL_SETTINGS = $(CTS_SETTINGS) FILL_CELLS RCX_RULES KLAYOUT_TECH GDS_FILES GDS_ALLOW_EMPTY CELL_LEFS MACRO_LEFS \
+  TECH_LEF
+BACKEND_SCRIPTS = flow/corners.tcl flow/clock_report.tcl flow/timing_report.tcl flow/report.tcl
+
+# stages after CTS read the SDC once the tree is built.
+TREE_BUILT = CLOCK_TREE_BUILT=1
+
+.PHONY: cts global_route detail_route route eco final gds image views signoff clean-backend
+cts: $(BUILD)/cts/$(DESIGN).odb
+global_route: $(BUILD)/global_route/$(DESIGN).odb
+detail_route route: $(BUILD)/detail_route/$(DESIGN).odb
+eco: $(BUILD)/eco/$(DESIGN).odb
+final: $(BUILD)/final/$(DESIGN).odb
+gds: $(BUILD)/final/$(DESIGN).gds
+
+# clock tree, then repair at both corners
+$(BUILD)/stamps/cts: $(BUILD)/detail_place/$(DESIGN).odb FORCE
+	$(call stamp,$(BUILD)/detail_place/$(DESIGN).odb $(SDC) flow/cts.tcl $(BACKEND_SCRIPTS),$(CTS_SETTINGS))
+$(BUILD)/cts/$(DESIGN).odb: $(BUILD)/stamps/cts | libs
+	@mkdir -p $(@D); rm -f $(@D)/time.txt
+	INPUT=$(BUILD)/detail_place/$(DESIGN).odb OUTPUT=$@ $(MEASURE) $(OPENROAD) -log $(@D)/cts.log flow/cts.tcl \
+	  || { rm -f $@; exit 1; }
+
+# global routing fails the stage while overflow remains, so detailed routing never starts on it.
+$(BUILD)/stamps/global_route: $(BUILD)/cts/$(DESIGN).odb FORCE
+	$(call stamp,$(BUILD)/cts/$(DESIGN).odb $(SDC) flow/global_route.tcl $(BACKEND_SCRIPTS),$(GLOBAL_ROUTE_SETTINGS))
+$(BUILD)/global_route/$(DESIGN).odb: $(BUILD)/stamps/global_route | libs
+	@mkdir -p $(@D); rm -f $(@D)/time.txt
+	$(TREE_BUILT) INPUT=$(BUILD)/cts/$(DESIGN).odb OUTPUT=$@ $(MEASURE) $(OPENROAD) -log $(@D)/global_route.log \
+	  flow/global_route.tcl || { rm -f $@; exit 1; }
+
+$(BUILD)/stamps/detail_route: $(BUILD)/global_route/$(DESIGN).odb FORCE
+	$(call stamp,$(BUILD)/global_route/$(DESIGN).odb flow/detail_route.tcl $(BACKEND_SCRIPTS),$(DETAIL_ROUTE_SETTINGS))
+$(BUILD)/detail_route/$(DESIGN).odb: $(BUILD)/stamps/detail_route | libs
+	@mkdir -p $(@D); rm -f $(@D)/time.txt
+	$(TREE_BUILT) INPUT=$(BUILD)/global_route/$(DESIGN).odb OUTPUT=$@ $(MEASURE) $(OPENROAD) \
+	  -log $(@D)/detail_route.log flow/detail_route.tcl || { rm -f $@; exit 1; }
+
+# the last timing misses, repaired on extracted wires and routed again
+$(BUILD)/stamps/eco: $(BUILD)/detail_route/$(DESIGN).odb FORCE
+	$(call stamp,$(BUILD)/detail_route/$(DESIGN).odb $(SDC) flow/eco.tcl $(BACKEND_SCRIPTS),\
+	  $(DETAIL_ROUTE_SETTINGS) ECO_HOLD_MARGIN_PS ECO_SETUP_MARGIN_PS RCX_RULES)
+$(BUILD)/eco/$(DESIGN).odb: $(BUILD)/stamps/eco | libs
+	@mkdir -p $(@D); rm -f $(@D)/time.txt
+	$(TREE_BUILT) INPUT=$(BUILD)/detail_route/$(DESIGN).odb OUTPUT=$@ $(MEASURE) $(OPENROAD) \
+	  -log $(@D)/eco.log flow/eco.tcl || { rm -f $@; exit 1; }
+
+# fill, final database, DEF and netlist, then the GDS from the DEF
+# the KLayout technology names its LEFs relative to the DEF's folder, so it is written there.
+$(BUILD)/stamps/final: $(BUILD)/eco/$(DESIGN).odb FORCE
+	$(call stamp,$(BUILD)/eco/$(DESIGN).odb $(SDC) flow/finish.tcl $(BACKEND_SCRIPTS),$(FINAL_SETTINGS))
+$(BUILD)/final/$(DESIGN).odb: $(BUILD)/stamps/final | libs
+	@mkdir -p $(@D); rm -f $(@D)/time.txt $(@D)/$(DESIGN).gds
+	$(TREE_BUILT) INPUT=$(BUILD)/eco/$(DESIGN).odb OUTPUT=$@ $(MEASURE) $(OPENROAD) -log $(@D)/finish.log \
+	  flow/finish.tcl || { rm -f $@; exit 1; }
+$(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).odb
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH) --output $(@D)/klayout.lyt \
+	  --lef-files $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --reference-dir $(@D)
+	$(MEASURE) klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(@D)/$(DESIGN).def -rd in_files="$(GDS_FILES)" \
+	  -rd seal_file= -rd layer_map= -rd out_file=$(@D)/$(DESIGN).part.gds -rd tech_file=$(@D)/klayout.lyt \
+	  -r $(FLOW_HOME)/util/def2stream.py >$(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
+	mv $(@D)/$(DESIGN).part.gds $@
+
+# a small picture of the layout
+image: $(BUILD)/final/$(DESIGN).png
+$(BUILD)/final/$(DESIGN).png: $(BUILD)/final/$(DESIGN).gds
+	klayout -zz -rd gds=$< -rd lyp=$(PLATFORM_DIR)/KLayout/asap7.lyp -rd image=$@ -r flow/layout_image.py
+
+# hand-off views, one corner a session
+VIEWS = $(DESIGN).gds $(DESIGN).lef $(DESIGN).v $(DESIGN).sdc $(DESIGN)_slow.lib $(DESIGN)_fast.lib \
+  $(DESIGN)_slow.spef $(DESIGN)_fast.spef
+views: $(VIEWS:%=$(BUILD)/views/%)
+$(BUILD)/views/$(DESIGN)_%.lib $(BUILD)/views/$(DESIGN)_%.spef: $(BUILD)/final/$(DESIGN).odb flow/views.tcl | libs
+	@mkdir -p $(@D)
+	grep -v set_driving_cell $(SDC) >$(@D)/views_$*.sdc
+	$(TREE_BUILT) CORNER=$* INPUT=$< OUTPUT=$(@D)/$(DESIGN)_$*.lib VIEW_SDC=$(@D)/views_$*.sdc \
+	  $(MEASURE) $(OPENROAD) -log $(@D)/views_$*.log flow/views.tcl
+$(BUILD)/views/$(DESIGN).lef $(BUILD)/views/$(DESIGN).sdc: $(BUILD)/views/$(DESIGN)_slow.lib
+$(BUILD)/views/$(DESIGN).gds $(BUILD)/views/$(DESIGN).v: $(BUILD)/views/%: $(BUILD)/final/% $(BUILD)/final/$(DESIGN).gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+# from a clean checkout to the GDS, then sign-off and the project's own checks
+signoff: $(BUILD)/final/$(DESIGN).gds
+	@status=0; signoff run -j $(THREADS) $(SIGNOFF_CONFIG) || status=1; \
+	  if $(MAKE) -n checks >/dev/null 2>&1; then $(MAKE) checks || status=1; fi; exit $$status
+
+clean-backend:
+	rm -rf $(BUILD)/cts $(BUILD)/global_route $(BUILD)/detail_route $(BUILD)/eco $(BUILD)/final $(BUILD)/views \
+	  $(BUILD)/stamps/cts $(BUILD)/stamps/global_route $(BUILD)/stamps/detail_route $(BUILD)/stamps/final

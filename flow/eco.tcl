@@ -1,0 +1,74 @@
+source flow/corners.tcl
+set design [[ord::get_db_block] getName]
+
+if {![grt::have_routes]} {
+  error "the database has no global routes"
+}
+
+# the tree's delay buffers share their names with nets, which a netlist reader refuses
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$block findNet $name] ne "NULL"} {
+    $inst rename ${name}_cell
+  }
+}
+
+# parasitics of the routed wires
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $reports/routed.spef
+read_spef -corner slow $reports/routed.spef
+read_spef -corner fast $reports/routed.spef
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+# repair on extracted wires, with the router kept in step
+# every placed cell is locked, so legalization moves only new and resized cells and the
+# wires of the others stay valid; buffer removal is off for the same reason
+set masters [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+    $inst setPlacementStatus LOCKED
+  }
+}
+global_route -start_incremental
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -skip_buffer_removal
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS)
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    $inst setPlacementStatus PLACED
+    incr resized
+  }
+}
+puts "eco: $resized cells resized"
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement -verbose
+global_route -end_incremental
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+set_thread_count $::env(THREADS)
+detailed_route -output_drc $reports/drc.rpt -verbose 1
+
+check_antennas -report_file $reports/antenna.rpt
+write_db $::env(OUTPUT)
+
+set violations 0
+if {[file exists $reports/drc.rpt]} {
+  set violations [regexp -all {violation type} [exec cat $reports/drc.rpt]]
+}
+set file [open $reports/drc_count.txt w]
+puts $file "violations $violations"
+close $file
+puts [exec cat $reports/drc_count.txt]

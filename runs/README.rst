@@ -1,0 +1,60 @@
+Runs
+====
+
+Each row is one run of the flow or of the sign-off command that decided
+something. The records beside this file give the cause, the fix and the figures
+before and after. Slack is at the slow corner in function mode, in ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS
+     - TNS
+     - hold WNS
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - clock tree, LVT buffers
+     - 0cb95e5
+     - clock tree, before repair
+     -
+     -
+     -
+     -
+     -
+     -
+     - cts_clock_tree.rst
+   * - clock tree, SLVT buffers, balanced gates, SRAM feeds
+     - 0cb95e5
+     - clock tree, repaired
+     - -106.0
+     - -106.0
+     - 3.3
+     -
+     -
+     - 8,232
+     - cts_clock_tree.rst
+   * - global route, clock nets on M2 to M7
+     - 0cb95e5
+     - global route, before repair
+     - -139.4
+     - -4,233
+     - -45.0
+     - 0
+     -
+     -
+     - global_route.rst
+   * - global route, clock nets on M4 to M7
+     - 0cb95e5
+     - global route, repaired
+     - -109.6
+     - -109.6
+     - 3.3
+     - 0
+     -
+     - 8,257
+     - global_route.rst

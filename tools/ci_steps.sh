@@ -1,0 +1,32 @@
+#!/usr/bin/env bash
+# runs every CI step, goes on after a failure, and ends with the count
+set -u
+build="${BUILD:-build}"
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  echo "=== $name: $*"
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "=== $name passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "=== $name FAILED in $((SECONDS - start)) s"
+  fi
+}
+
+step model python3 model/test_model.py
+step function signoff run signoff/vfe.toml --only lock,design,bench,coverage,mutants
+step place make ci-place BUILD="$build"
+step floorplan-bad make check-floorplan-bad BUILD="$build"
+step early signoff run signoff/vfe.toml --early "$build/spares/vfe.odb"
+
+echo "failed steps: ${failures[*]:-none}"
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
