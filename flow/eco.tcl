@@ -14,10 +14,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-# parasitics of the routed wires
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $reports/routed.spef
+# parasitics of the routed wires, extracted in a session of their own
 read_spef -corner slow $reports/routed.spef
 read_spef -corner fast $reports/routed.spef
 report_worst_slack -max -digits 1
