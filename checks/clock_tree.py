@@ -109,8 +109,11 @@ def measure():
         for row in rows:
             file.write("\t".join(f"{value:.1f}" if isinstance(value, float) else str(value)
                                   for value in row.values()) + "\n")
+    # the clock-tree stage's figures rest on estimated wires: they are reported, and only the
+    # routed stage is judged once it exists
+    judged = [row for row in rows if row["stage"] != "cts"] or rows
     passed = not unclocked and all(row["insertion_ps"] <= INSERTION_LIMIT and row["skew_ps"] <= SKEW_LIMIT
-                                   and (not limit or row["slew_ps"] <= limit) for row in rows)
+                                   and (not limit or row["slew_ps"] <= limit) for row in judged)
 
     figures = ", ".join(f"{row['stage']} {row['corner']} {row['mode']} {row['insertion_ps']:.0f}/{row['skew_ps']:.0f}"
                         for row in rows)

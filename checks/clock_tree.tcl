@@ -20,6 +20,9 @@ foreach macro {fakeram_256x128 fakeram_256x64 fakeram7_256x256} {
 
 read_db $::env(CHECK_DATABASE)
 read_sdc $::env(CHECK_SDC)
+# OpenSTA passes no clock edge through an ICG whose test enable is held at 1, so the shift
+# mode's case analysis is lifted; the clock path is the same cells and wires in both modes
+unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 # the targets are nominal figures of the tree, so the SDC's OCV derates are taken off
 unset_timing_derate

@@ -100,7 +100,11 @@ derates are removed. The clock-tree database takes parasitics estimated from
 placement, with clock wires on the flow's clock layer (``CLOCK_WIRE_LAYER``).
 The final database takes its SPEF, and a routed database without one is
 extracted once with the platform's rules. The rising arrival is read at every
-register clock pin (scan flops and plain flops, not clock gates).
+register clock pin (scan flops and plain flops, not clock gates). OpenSTA
+passes no clock edge through a clock gate whose test enable is held at 1, so
+the shift mode is measured with its case analysis on ``scan_en`` lifted; the
+clock path is the same cells and wires in both modes. The clock-tree database
+is reported only, and the routed one is judged once it exists.
 
 .. list-table::
    :header-rows: 1
