@@ -149,8 +149,9 @@ foreach sram $srams {
   set side [expr {$pin_x < ([$box xMin] + [$box xMax]) / 2 ? -1 : 1}]
   $buffer setLocation [expr {$pin_x + round(3.0 * $side * $dbu)}] [expr {$pin_y - round(3.0 * $dbu)}]
   $buffer setPlacementStatus PLACED
-  set wire [odb::dbNet_create $block [$tap getName]]
-  set leaf [odb::dbNet_create $block [$buffer getName]]
+  # a net named like a cell reads as a pin of that cell in netlists and SPEF
+  set wire [odb::dbNet_create $block sram_clock_feed_$index]
+  set leaf [odb::dbNet_create $block sram_clock_leaf_$index]
   $wire setSigType CLOCK
   $leaf setSigType CLOCK
   [$tap findITerm Y] connect $wire
@@ -216,7 +217,7 @@ for {set round 1} {$round <= 6} {incr round} {
       insert_buffer -buffer_cell $::env(CLOCK_DELAY_BUFFER) -net [[[$gate findITerm CLK] getNet] getName] \
         -load_pins [[sta::find_instance [$gate getName]] find_pin CLK] \
         -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-        -buffer_name clock_delay -net_name clock_delay
+        -buffer_name clock_delay -net_name clock_delay_net
       incr added
     }
   }

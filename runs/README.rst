@@ -58,3 +58,23 @@ before and after. Slack is at the slow corner in function mode, in ps.
      -
      - 8,257
      - global_route.rst
+   * - detailed route, wide rule on the clock port net
+     - 6276a9c
+     - detailed route
+     -
+     -
+     -
+     - 0
+     - 3
+     -
+     - detail_route.rst
+   * - detailed route and fill, extracted
+     - 6276a9c
+     - fill, GDS
+     - -13.6
+     - -21.8
+     - -21.0
+     - 0
+     - 0
+     - 8,197
+     - detail_route.rst

@@ -135,3 +135,13 @@ every SRAM within 10 ps of its 60 ps offset.
 
 The insertion delay still misses 350 ps. The free-running branch, which sets
 it, was not restructured.
+
+N = 3 outline
+-------------
+
+The same stage on the smaller N = 3 design (7,719 registers, 56,624 cells after
+repair) met both budgets before repair: 347.2 ps of insertion and 46.8 ps of
+skew at the slow corner, 239.9 ps and 45.7 ps at the fast one, with the SRAMs
+52 to 67 ps ahead of the register mean. The stage took 3.4 minutes and 1.7 GB.
+After routing and extraction the figures were 328.3 ps and 61.2 ps, because the
+extracted tree is faster than its M5 estimate but not evenly.
