@@ -3,6 +3,21 @@ source flow/corners.tcl
 set folder [file dirname $::env(OUTPUT)]
 set design [[ord::get_db_block] getName]
 
+# Cells and nets that the flow named with plain brackets (the scan port buffers) read
+# as bus bits in the netlist and SPEF, apart from the database's escaped names, so
+# they are renamed; port nets keep their ports' names.
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if {[regexp {(^|[^\\])\[} [$inst getName]]} {
+    $inst rename [string map {[ _ ] _} [$inst getName]]
+  }
+}
+foreach net [$block getNets] {
+  if {[$block findBTerm [$net getName]] eq "NULL" && [regexp {(^|[^\\])\[} [$net getName]]} {
+    $net rename [string map {[ _ ] _} [$net getName]]
+  }
+}
+
 # fill every row, then tie every new cell to the supplies
 # decap is left out after routing because its metal can break spacing to the wires.
 filler_placement $::env(FILL_CELLS)

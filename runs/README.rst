@@ -18,6 +18,26 @@ before and after. Slack is at the slow corner in function mode, in ps.
      - DRC
      - cell area (um2)
      - record
+   * - placement, N = 5
+     - 379b7fe
+     - detailed placement
+     - +4.8
+     - 0
+     -
+     -
+     -
+     - 6,790 (synthesis)
+     - 2026-placement.rst
+   * - placement, N = 3
+     - f0344c2
+     - detailed placement
+     - +8.0
+     - 0
+     -
+     -
+     -
+     - 7,251
+     - 2026-placement.rst
    * - clock tree, LVT buffers
      - 0cb95e5
      - clock tree, before repair
@@ -78,3 +98,13 @@ before and after. Slack is at the slow corner in function mode, in ps.
      - 0
      - 8,197
      - detail_route.rst
+   * - sign-off run 1, N = 3, before the ECO stage
+     - 0f99c89
+     - GDS and full sign-off
+     - -13.9
+     - -22.4
+     - -21.2
+     - 0
+     - 0
+     - 8,045
+     - 2026-signoff-run-1.rst

@@ -36,8 +36,12 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "rst_n is asynchronous at the pin; u_reset_sync synchronises it and the result resets registers synchronously"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift"]
-reason = "in shift the synchroniser stages are scan cells on the chains, and rst_n is held high by the tester"
+[[allow]]
+what = "unread_input"
+names = ["cmd_data[40]", "cmd_data[41]", "cmd_data[42]", "cmd_data[43]", "cmd_data[44]", "cmd_data[45]", "cmd_data[46]", "cmd_data[47]"]
+reason = "bits 47:40 of a command packet are reserved and ignored"
+
+[[allow]]
+what = "constant_output"
+names = ["rsp_data[43]", "rsp_data[44]", "rsp_data[45]", "rsp_data[46]", "rsp_data[47]"]
+reason = "the reply's status field holds codes 0 to 4, so its upper five bits are always zero"
