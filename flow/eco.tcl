@@ -26,8 +26,8 @@ report_tns -digits 1
 # wires of the others stay valid; buffer removal is off for the same reason
 set masters [dict create]
 foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
   if {[$inst getPlacementStatus] eq "PLACED"} {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
     $inst setPlacementStatus LOCKED
   }
 }
@@ -57,15 +57,23 @@ global_connect
 
 # new cells can take the access points of pins nearby, so the signal nets of every cell
 # within 2 um of a new or resized cell are routed again too
+# A new or resized cell may have moved in legalization, so every net on it is routed
+# again, clock nets too.
 set touched {}
+set cleared [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
     lappend touched [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        dict set cleared [$net getName] $net
+      }
+    }
   }
 }
 set reach 2000
-set cleared [dict create]
 foreach inst [$block getInsts] {
   set box [$inst getBBox]
   foreach near $touched {
