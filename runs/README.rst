@@ -108,3 +108,13 @@ before and after. Slack is at the slow corner in function mode, in ps.
      - 0
      - 8,045
      - 2026-signoff-run-1.rst
+   * - sign-off run 3, after the ECO stage
+     - aead02f
+     - GDS and full sign-off
+     - +16.3
+     - 0
+     - +2.6 (FF)
+     - 0
+     - 0
+     - 8,047
+     - 2026-signoff-run-3.rst
