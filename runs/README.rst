@@ -118,3 +118,13 @@ before and after. Slack is at the slow corner in function mode, in ps.
      - 0
      - 8,047
      - 2026-signoff-run-3.rst
+   * - sign-off run 4, after the corrected ECO
+     - 82b00f9
+     - GDS and full sign-off
+     - +14.3
+     - 0
+     - +5.4 (FF)
+     - 0
+     - 0
+     - 8,047
+     - 2026-signoff-run-4.rst
