@@ -36,7 +36,7 @@ PDN_SETTINGS = PDN_PIN_LAYER MACRO_HALO
 PLACE_SETTINGS = PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER SETUP_MARGIN_PS SLOW_LIBS THREADS
 SPARES_SETTINGS = SCAN_FLOP SCAN_CHAINS SPARE_PITCH SPARE_SHARE PORT_BUFFER MACRO_HALO
 
-.PHONY: all ci synth floorplan pins pdn global_place spares resize place detail_place ci-place check-floorplan \
+.PHONY: all ci power-sources synth floorplan pins pdn global_place spares resize place detail_place ci-place check-floorplan \
   check-floorplan-bad libs clean FORCE
 all: place
 
@@ -116,6 +116,10 @@ $(BUILD)/detail_place/$(DESIGN).odb: $(BUILD)/stamps/detail_place | libs
 	@mkdir -p $(@D); rm -f $(@D)/time.txt
 	INPUT=$(BUILD)/resize/$(DESIGN).odb OUTPUT=$@ $(MEASURE) $(OPENROAD) -log $(@D)/detail_place.log \
 	  flow/detail_place.tcl
+
+# feed points for the sign-off IR-drop analysis, written from the power grid
+power-sources: $(BUILD)/pdn/$(DESIGN).odb
+	$(OPENROAD_PYTHON) flow/ir_sources.py $< signoff/vfe.power.toml 2>&1 | $(UNLEAK)
 
 # CI: the flow through global placement, its checks and the floorplan targets
 ci-place: $(BUILD)/spares/$(DESIGN).odb | libs

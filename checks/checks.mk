@@ -1,7 +1,8 @@
 CHECK_PYTHON = PYTHONDONTWRITEBYTECODE=1 python3
 CHECKS_WORK ?= $(BUILD)/checks
 export CHECKS_WORK
-CHECKS = check-scan-shift check-reset check-clock-tree check-slvt check-utilization check-spares
+CHECKS = check-scan-shift check-reset check-clock-tree check-slvt check-utilization check-spares check-power-sources
+POWER_SOURCES ?= signoff/vfe.power.toml
 
 .PHONY: checks checks-bad $(CHECKS) $(CHECKS:%=%-bad)
 
@@ -59,3 +60,16 @@ check-utilization-bad:
 check-spares-bad: EXPECTED = ^CHECK spare_cells: FAIL stage .*cells over
 check-spares-bad:
 	$(call expect_failure,$(CHECK_PYTHON) checks/spare_cells.py --drop-channel 2)
+
+# the committed feed points must be the ones that the final grid gives
+check-power-sources:
+	@mkdir -p $(CHECKS_WORK)
+	$(OPENROAD_PYTHON) flow/ir_sources.py $(BUILD)/final/$(DESIGN).odb $(CHECKS_WORK)/vfe.power.toml 2>&1 | $(UNLEAK)
+	@if cmp -s $(CHECKS_WORK)/vfe.power.toml $(POWER_SOURCES); then echo "CHECK power_sources: PASS"; \
+	  else echo "CHECK power_sources: FAIL $(POWER_SOURCES) differs from the final grid's feed points"; exit 1; fi
+
+check-power-sources-bad: EXPECTED = ^CHECK power_sources: FAIL
+check-power-sources-bad:
+	@mkdir -p $(CHECKS_WORK)
+	sed '0,/"M9", [0-9.]*,/s//"M9", 1.000,/' signoff/vfe.power.toml >$(CHECKS_WORK)/moved.power.toml
+	$(call expect_failure,$(MAKE) --no-print-directory check-power-sources POWER_SOURCES=$(CHECKS_WORK)/moved.power.toml)

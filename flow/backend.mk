@@ -1,10 +1,10 @@
 # clock tree
 CLOCK_WIRE_LAYER ?= M5
-CLOCK_GATE_CELL ?= ICGx2_ASAP7_75t_L
+CLOCK_GATE_CELL ?= ICGx2_ASAP7_75t_SL
 CTS_ROOT_BUFFER ?= BUFx12f_ASAP7_75t_SL
 CTS_BUFFERS ?= BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
-CTS_CLUSTER_SIZE ?= 30
-CTS_CLUSTER_DIAMETER ?= 60
+CTS_CLUSTER_SIZE ?= 20
+CTS_CLUSTER_DIAMETER ?= 40
 CLOCK_BALANCE_WINDOW_PS ?= 30
 CLOCK_DELAY_BUFFER ?= BUFx2_ASAP7_75t_L
 CLOCK_DELAY_STEP_PS ?= 18
@@ -20,7 +20,7 @@ CLOCK_MIN_ROUTING_LAYER ?= M4
 LAYER_ADJUSTMENTS ?= M2 0.45 M3 0.30 M4 0.25 M5 0.20 M6 0.15 M7 0.15
 
 # ECO on the routed database
-ECO_HOLD_MARGIN_PS ?= 5
+ECO_HOLD_MARGIN_PS ?= 10
 ECO_SETUP_MARGIN_PS ?= 5
 
 # finish
@@ -43,7 +43,7 @@ GLOBAL_ROUTE_SETTINGS = $(CTS_SETTINGS) LAYER_ADJUSTMENTS CLOCK_MIN_ROUTING_LAYE
 DETAIL_ROUTE_SETTINGS = $(GLOBAL_ROUTE_SETTINGS)
 FINAL_SETTINGS = $(CTS_SETTINGS) FILL_CELLS RCX_RULES KLAYOUT_TECH GDS_FILES GDS_ALLOW_EMPTY CELL_LEFS MACRO_LEFS \
   TECH_LEF
-BACKEND_SCRIPTS = flow/corners.tcl flow/clock_report.tcl flow/timing_report.tcl flow/report.tcl
+BACKEND_SCRIPTS = flow/corners.tcl flow/clock_report.tcl flow/timing_report.tcl flow/report.tcl flow/route_report.tcl
 
 # stages after CTS read the SDC once the tree is built.
 TREE_BUILT = CLOCK_TREE_BUILT=1
@@ -106,10 +106,13 @@ $(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).odb
 	  -r $(FLOW_HOME)/util/def2stream.py >$(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
 	mv $(@D)/$(DESIGN).part.gds $@
 
-# a small picture of the layout
-image: $(BUILD)/final/$(DESIGN).png
-$(BUILD)/final/$(DESIGN).png: $(BUILD)/final/$(DESIGN).gds
-	klayout -zz -rd gds=$< -rd lyp=$(PLATFORM_DIR)/KLayout/asap7.lyp -rd image=$@ -r flow/layout_image.py
+# pictures of the cells by unit and of the clock tree, drawn from the final database
+image: $(BUILD)/final/$(DESIGN).png $(BUILD)/final/$(DESIGN)_clock.png
+$(BUILD)/final/$(DESIGN).png: $(BUILD)/final/$(DESIGN).odb flow/layout_image.py flow/database.py
+	$(OPENROAD_PYTHON) flow/layout_image.py $< $@ 2>&1 | $(UNLEAK)
+$(BUILD)/final/$(DESIGN)_clock.png: $(BUILD)/final/$(DESIGN).odb flow/clock_image.py flow/layout_image.py \
+  flow/database.py
+	$(OPENROAD_PYTHON) flow/clock_image.py $< $@ 2>&1 | $(UNLEAK)
 
 # hand-off views, one corner a session
 VIEWS = $(DESIGN).gds $(DESIGN).lef $(DESIGN).v $(DESIGN).sdc $(DESIGN)_slow.lib $(DESIGN)_fast.lib \

@@ -3,19 +3,22 @@ source flow/corners.tcl
 set folder [file dirname $::env(OUTPUT)]
 set design [[ord::get_db_block] getName]
 
-# Cells and nets that the flow named with plain brackets (the scan port buffers) read
-# as bus bits in the netlist and SPEF, apart from the database's escaped names, so
-# they are renamed; port nets keep their ports' names.
+# A cell or net named with plain brackets reads as a bus bit in the netlist and SPEF, apart
+# from the database's escaped names; the stages name theirs without, and the stage stops on one.
 set block [ord::get_db_block]
+set bracketed {}
 foreach inst [$block getInsts] {
   if {[regexp {(^|[^\\])\[} [$inst getName]]} {
-    $inst rename [string map {[ _ ] _} [$inst getName]]
+    lappend bracketed [$inst getName]
   }
 }
 foreach net [$block getNets] {
   if {[$block findBTerm [$net getName]] eq "NULL" && [regexp {(^|[^\\])\[} [$net getName]]} {
-    $net rename [string map {[ _ ] _} [$net getName]]
+    lappend bracketed [$net getName]
   }
+}
+if {[llength $bracketed]} {
+  error "names with plain brackets: [lrange $bracketed 0 9]"
 }
 
 # fill every row, then tie every new cell to the supplies

@@ -55,7 +55,7 @@ def stitch_chains():
         if order[-1].getName() in first_stages:
             order[-1], order[-2] = order[-2], order[-1]
 
-        previous = buffered_input(f"scan_in[{index}]")
+        previous = buffered_input(f"scan_in[{index}]", f"scan_in_{index}")
         for flop in order:
             flop.findITerm("SI").connect(previous)
             previous = flop.findITerm("QN").getNet()
@@ -63,7 +63,7 @@ def stitch_chains():
                 previous = odb.dbNet_create(block, f"scan_chain_{index}_{flop.getName()}")
                 flop.findITerm("QN").connect(previous)
 
-        drive_output(f"scan_out[{index}]", previous)
+        drive_output(f"scan_out[{index}]", f"scan_out_{index}", previous)
         print(f"chain {index}: {len(order)} flops, {order[0].getName()} to {order[-1].getName()}")
 
 
@@ -76,18 +76,20 @@ def near_port(inst, port):
     inst.setPlacementStatus("PLACED")
 
 
-def buffered_input(name):
+# A new cell or net is named without brackets: a plain bracket reads as a bus bit in the
+# netlist and SPEF, apart from the database's escaped names.
+def buffered_input(name, plain):
     # a port buffer, as every other input has one
     port = block.findBTerm(name)
-    buffer = odb.dbInst_create(block, db.findMaster(setting("PORT_BUFFER")), f"{name}_buffer")
+    buffer = odb.dbInst_create(block, db.findMaster(setting("PORT_BUFFER")), f"{plain}_buffer")
     buffer.findITerm("A").connect(net_of_port(name))
-    buffered = odb.dbNet_create(block, f"{name}_buffered")
+    buffered = odb.dbNet_create(block, f"{plain}_buffered")
     buffer.findITerm("Y").connect(buffered)
     near_port(buffer, port)
     return buffered
 
 
-def drive_output(name, net):
+def drive_output(name, plain, net):
     # The RTL ties scan_out low: the buffer nearest the tie takes the chain instead, and the tie goes.
     port = block.findBTerm(name)
     current = port.getNet()
@@ -100,7 +102,7 @@ def drive_output(name, net):
         buffer = driver.getInst()
         current = buffer.findITerm("A").getNet()
     if buffer is None:
-        buffer = odb.dbInst_create(block, db.findMaster(setting("PORT_BUFFER")), f"{name}_buffer")
+        buffer = odb.dbInst_create(block, db.findMaster(setting("PORT_BUFFER")), f"{plain}_buffer")
         if driver is not None:
             driver.disconnect()
         buffer.findITerm("Y").connect(current)

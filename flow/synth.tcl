@@ -34,6 +34,23 @@ opt
 
 setundef -zero
 
+# bit 0 of each score comparator
+# ABC builds the chain's next stage from its own copy of the kept least-significant term, which
+# then drives nothing. As a module of its own until the end, the term stays the chain's only
+# input from bit 0, so a change of that term alone is a rewiring of one net.
+setattr -set submod "\"least\"" vfe_score_compare*/w:least_term %ci* c:* %i
+submod vfe_score_compare*
+setattr -mod -set keep_hierarchy 1 vfe_score_compare*_least
+select -write $::env(RESULTS)/least.txt vfe_score_compare*/c:*_least
+set file [open $::env(RESULTS)/least.txt]
+foreach path [split [string trim [read $file]] \n] {
+  set slash [string first / $path]
+  yosys cd [string range $path 0 [expr {$slash - 1}]]
+  yosys rename [string range $path [expr {$slash + 1}] end] least
+  yosys cd
+}
+close $file
+
 set constraints $::env(RESULTS)/abc.constr
 set file [open $constraints w]
 puts $file "set_driving_cell $::env(ABC_DRIVER_CELL)"

@@ -81,3 +81,8 @@ max = 2100
 [[goal]]
 figure = "bench_keypoint_latency_cycles"
 max = 20
+
+# outline at RTL freeze: core 302.4 x 151.2 um at 46% starting utilization, die 306.72 x 155.52 um
+[[goal]]
+figure = "die_area_um2"
+max = 47702

@@ -1,4 +1,4 @@
-include = "signoff/vfe.limits.toml"
+include = ["signoff/vfe.limits.toml", "signoff/vfe.power.toml"]
 design = "design.json"
 
 [files]
