@@ -179,7 +179,7 @@ Power grid
      - joins M6 to the mesh
    * - M8, M9
      - 1.6
-     - 21.6
+     - 7.2
      - mesh, power only; block pins on M9
 
 The platform gives M8 and M9 no resistance, so every stage that loads the
@@ -190,6 +190,30 @@ arrays break the cut spacing rules.
 
 Signals route on M2 to M7; M1 is used only inside cells.
 
+IR drop
+^^^^^^^
+
+The chip feeds the block from bumps above it, not along the whole length of
+every M9 strap. The sign-off analysis therefore takes its feed points from an
+assumed bump pattern: each rail's bumps stand on a 50 um square grid, the VDD
+and VSS grids are offset from each other by 25 um in both directions, and each
+16 um pad lands on the M9 straps of its rail that pass under it. This gives 18
+bumps per rail over the block. ``flow/ir_sources.py`` writes the feed points
+(a point every 2 um along each strap under a pad) into
+``signoff/vfe.power.toml`` from the power grid's database, and
+``make check-power-sources`` fails if the final grid would give other points.
+The analysis thus assumes that the chip's own grid and bumps deliver the supply
+at those points with no drop of their own. The chip's drop from its bumps down
+to the block's M9 adds to the block's figure, and the limit is shared out
+between the two levels.
+
+The mesh on M8 and M9 has a 7.2 um pitch, three times denser than the first
+grid. Fed from bump points, the drop spreads laterally through these two
+layers, and OpenROAD's own analysis on the tree-stage database (placement
+parasitics, a uniform activity of 0.2, 74.6 mW) read 3.1% with the 21.6 um mesh
+and 1.9% with the 7.2 um mesh. M8 and M9 carry no signals, so the denser mesh
+costs no routing.
+
 Clocking
 --------
 
@@ -198,7 +222,12 @@ from the pin towards the centroid of the registers, which the channels pull up
 to about (173, 81) um, 250 um from the pin; it is buffered by the tree builder's
 clock net repair and then given a double-width, double-spacing rule. Below it
 the tree is built with clock wires estimated on M5 and SLVT clock buffers,
-because an LVT tree missed the insertion budget. The SRAM clock pins are taken
+because an LVT tree missed the insertion budget. The clock gates are
+``ICGx2`` SLVT for the same reason. Leaf clusters hold at most 20 sinks within
+40 um: clock wires are resistive enough here that a leaf's slew follows its
+wire length more than its driver, and clusters of 30 within 60 um left leaves
+that reach spare flops across the strip above the 60 ps clock-pin slew limit
+at the typical corner. The SRAM clock pins are taken
 off the tree while it is built and hung on the register tree afterwards, about
 60 ps ahead of the registers' mean arrival, which covers their hold time and
 helps their read.
@@ -282,7 +311,11 @@ RVT, with a tie cell for their inputs. The gates and ties are ``dont_touch``.
 The flops stay free for the tree builder, on ``clk`` and in the chains. Clusters
 stand in a column up every channel, six of them around the suppression
 comparators, and on a lattice over the logic strip that is no coarser than
-40 um and dense enough for spares to reach 2.5% of the standard-cell area.
+40 um and dense enough for spares to reach 2.5% of the standard-cell area
+counted at that stage. Timing repair, the clock tree, hold buffers and the ECO
+add cells after the spares are placed and the spares stay as they are, so
+their share of the final standard-cell area is smaller. Sign-off run 4 measured
+2.27% on the routed layout, against the 2% that the specification asks for.
 
 Flow
 ----
