@@ -167,7 +167,7 @@ Power grid
      - rails and followpins, as the platform has them
    * - M5
      - 0.12
-     - 5.4
+     - 2.7
      - straps over the logic and over every SRAM, joined to the SRAMs' M4 rails
    * - M6
      - 0.288
@@ -175,7 +175,7 @@ Power grid
      - straps
    * - M7
      - 0.544
-     - 21.6
+     - 10.8
      - joins M6 to the mesh
    * - M8, M9
      - 1.6
@@ -207,12 +207,33 @@ at those points with no drop of their own. The chip's drop from its bumps down
 to the block's M9 adds to the block's figure, and the limit is shared out
 between the two levels.
 
-The mesh on M8 and M9 has a 7.2 um pitch, three times denser than the first
-grid. Fed from bump points, the drop spreads laterally through these two
-layers, and OpenROAD's own analysis on the tree-stage database (placement
-parasitics, a uniform activity of 0.2, 74.6 mW) read 3.1% with the 21.6 um mesh
-and 1.9% with the 7.2 um mesh. M8 and M9 carry no signals, so the denser mesh
-costs no routing.
+Fed from bump points, the first grid (M5 straps at 5.4 um, M7 at 21.6 um, the
+M8 and M9 mesh at 21.6 um) was far over the limit, so three layers were made
+denser. OpenROAD's own analysis on a tree-stage database (placement parasitics,
+a uniform activity of 0.2, 74.6 mW, no SRAM power) compares them on the worse
+rail:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - grid
+     - worst drop
+   * - first grid
+     - 3.12%
+   * - M8 and M9 at 7.2 um
+     - 1.94%
+   * - and M5 at 2.7 um
+     - 0.95%
+   * - and M6 straps twice as wide, M7 at 10.8 um
+     - 0.80%
+
+The M5 straps decide most of it, because the current runs along the M1 and M2
+rails to the nearest M5 strap and the rail drop grows with the square of that
+distance. M8 and M9 carry no signals, and after global routing M5 was 5.9%
+used, M6 7.2% and M7 0.4%, so the denser straps cost little routing. M6 kept
+its width. This analysis is not the sign-off one: the sign-off command's
+resistances are the kit's, and its figure is in the README.
 
 Clocking
 --------
