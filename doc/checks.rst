@@ -2,9 +2,10 @@ Design checks
 =============
 
 The sign-off command judges function, equivalence, timing, layout and the
-decks. Six scripts in ``checks/`` measure the targets that it does not: scan
+decks. Scripts in ``checks/`` measure the targets that it does not: scan
 shift through every chain, the four-state reset, the clock tree, the SLVT share,
-utilization as the plan counts it, and the spare cells. Each reads the build
+utilization as the plan counts it, and the spare cells. A seventh holds the
+committed IR-drop feed points to the final power grid. Each reads the build
 products in place and prints one line::
 
    CHECK name: PASS|FAIL figures
@@ -13,7 +14,7 @@ A check exits non-zero when it fails, and also when it cannot run: a missing
 database or netlist, a tool that is not installed, a time-out, or a tool output
 in which an expected figure is missing all count as failures.
 
-``make checks`` runs all six and fails if any failed, and ``make check-NAME``
+``make checks`` runs them all and fails if any failed, and ``make check-NAME``
 runs one. ``make checks-bad`` runs every check again on a planted fault, and
 passes only when each check fails for the reason planted. Tool logs, generated
 netlists and simulations go to ``$(BUILD)/checks`` (``CHECKS_WORK`` moves them).
@@ -53,6 +54,11 @@ OpenROAD runs with four threads.
      - the latest placed database
      - 2% of cell area, 30 um reach, 40 gates at the comparators
      - the spares of the third macro channel left out (``--drop-channel``)
+   * - ``check-power-sources``
+     - ``final/vfe.odb``
+     - ``signoff/vfe.power.toml`` equal to the feed points that
+       ``flow/ir_sources.py`` writes from the final grid
+     - the first feed point moved to x = 1 um in a copy of the file
 
 The latest placed database is the last of ``spares``, ``resize``,
 ``detail_place``, ``cts``, ``global_route``, ``detail_route`` and ``final`` that

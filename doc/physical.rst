@@ -225,14 +225,16 @@ rail:
      - 1.94%
    * - and M5 at 2.7 um
      - 0.95%
-   * - and M6 straps twice as wide, M7 at 10.8 um
+   * - and M7 at 10.8 um, the grid that is built
+     - 0.87%
+   * - and M6 straps twice as wide, not taken
      - 0.80%
 
 The M5 straps decide most of it, because the current runs along the M1 and M2
 rails to the nearest M5 strap and the rail drop grows with the square of that
 distance. M8 and M9 carry no signals, and after global routing M5 was 5.9%
 used, M6 7.2% and M7 0.4%, so the denser straps cost little routing. M6 kept
-its width. This analysis is not the sign-off one: the sign-off command's
+its width, which gained little. This analysis is not the sign-off one: the sign-off command's
 resistances are the kit's, and its figure is in the README.
 
 Clocking

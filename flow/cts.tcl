@@ -24,6 +24,32 @@ if {$::env(CLOCK_GATE_CELL) ne ""} {
   }
 }
 
+# clock gates at their registers
+# the placer puts each gate by the logic of its enable, up to 40 um from the registers that it
+# clocks, and its branch then starts with a long wire. Each gate moves to the centroid of its
+# registers before the tree is built; repair after the tree takes care of the longer enable wire.
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+      incr count
+    }
+  }
+  if {$count} {
+    $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+    $inst setPlacementStatus PLACED
+  }
+}
+detailed_placement
+
 # tree
 # the trunk from the south-west pin to the centroid of the register clock pins is the tree
 # builder's own root wire, buffered by the clock net repair. It gets the wide rule afterwards.
@@ -212,6 +238,10 @@ for {set round 1} {$round <= 6} {incr round} {
     if {$round > 1 && $count > 1} {
       set count 1
     }
+    # a branch with a wide spread of its own stops where its latest register would pass the
+    # tree's latest, so that the balancing never adds to the insertion delay
+    set room [expr {$latest - [tcl::mathfunc::max {*}$times]}]
+    set count [expr {min($count, int($room / $::env(CLOCK_DELAY_STEP_PS)))}]
     lassign [$gate getLocation] x y
     for {set i 0} {$i < $count} {incr i} {
       insert_buffer -buffer_cell $::env(CLOCK_DELAY_BUFFER) -net [[[$gate findITerm CLK] getNet] getName] \
