@@ -120,3 +120,48 @@ Cases on the specification
      - Settings are pending until the next frame start, and each frame carries
        its own settings through every stage.
      - bench ``test=settings``
+
+Review of the respin against stepping A
+---------------------------------------
+
+A third set of cases was worked on the respin, by reading stepping A's RTL,
+scripts and documents; no netlist or database was inspected in that reading.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - B1
+     - The kept least-significant net of a comparator may not be the only path
+       from bit 0 to ``greater``: ABC can build the chain's next stage from its
+       own copy of the term. With centre = east = 0x05, B would drive the kept
+       net to c0 | ~n0 while the chain still reads the old term.
+     - high
+     - Found so in A's synthesized netlist: in every comparator the kept net
+       was an inverter's output that drove nothing. Synthesis now keeps the term
+       as a module of its own until the final flatten (``flow/synth.tcl``), so
+       the chain reads the kept net, and B patches that net's driver.
+     - ``make check-compare-least`` on the synthesized and final netlists,
+       and its planted fault (synthesis without the module); B equivalence run
+   * - B2
+     - A's clock cannot be repaired in B, which may add, resize or move no cell:
+       the clock-pin slew at TT (79 ps against 60 in sign-off run 4) must be
+       closed in A, and B's router could move clock wires and spend A's
+       insertion margin.
+     - high
+     - The tree stage builds leaf clusters of 20 within 40 um and places each
+       clock gate at its registers before the tree is built. B holds the clock
+       nets as they are in A and routes only the nets whose pins change.
+     - A's clean sign-off run; B's sign-off run and its frozen clock tree
+   * - B3
+     - The spare check counted every cell named ``spare_*``, used or not, so
+       B's remaining share and reach would be overstated.
+     - medium
+     - A spare counts only while its output is unconnected and its inputs are on
+       its own tie net.
+     - ``make check-spares`` on A and B, and its planted used spare

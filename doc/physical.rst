@@ -9,6 +9,16 @@ buffers, suppression under the score buffer, and the keypoint list and record
 output at the east end. The flow is a set of OpenROAD stages under make,
 described at the end of this document.
 
+SRAM models
+-----------
+
+The ten SRAMs are the platform's ``fakeram`` macros. Each has one Liberty view,
+a typical one (25 C, 0.7 V), which every corner of the flow and of sign-off
+reads, with flat energy tables for its clock and signal pins. Sign-off derates
+those instances by a further 10%. Every timing figure through an SRAM pin, the
+clock offsets of the SRAMs and every power and IR-drop figure are therefore
+estimates. The IR-drop analysis adds the specification's 5 mW to each SRAM.
+
 Floorplan
 ---------
 
