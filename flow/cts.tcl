@@ -58,6 +58,56 @@ clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFF
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -apply_ndr none -repair_clock_nets
 report_cts -out_file $reports/cts.rpt
 
+# leaf buffers at their registers
+# the tree builder puts the leaf buffers of a small gated branch at the branch points of its
+# H-tree, up to 75 um from the registers that they drive, and that leaf wire then sets the
+# clock-pin slew. A buffer that drives only registers moves to their centroid, with the dummy
+# loads on its net.
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} {
+    continue
+  }
+  set registers {}
+  set dummies {}
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set load [$iterm getInst]
+    if {[string match clkload* [$load getName]]} {
+      lappend dummies $load
+    } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* [[$load getMaster] getName]]} {
+      lappend registers $load
+    } else {
+      set registers {}
+      break
+    }
+  }
+  if {![llength $registers]} {
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach load $registers {
+    lassign [$load getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set x [expr {$sum_x / [llength $registers]}]
+  set y [expr {$sum_y / [llength $registers]}]
+  lassign [$inst getLocation] old_x old_y
+  if {abs($x - $old_x) + abs($y - $old_y) < 10 * $dbu} {
+    continue
+  }
+  foreach cell [concat $inst $dummies] {
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+  }
+  incr moved
+}
+puts "leaf buffers moved to their registers: $moved"
+
 # trunk rule
 # the port net keeps the default rule, because a wide wire joining the pin makes L-shaped M5
 # metal that breaks the rectangle-only rule

@@ -32,6 +32,8 @@ foreach inst [$block getInsts] {
   }
 }
 global_route -start_incremental
+# a detoured route can break a slew limit that the placed wires never did
+repair_design
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -skip_buffer_removal
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS)
 set resized 0
