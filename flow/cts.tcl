@@ -110,8 +110,9 @@ puts "leaf buffers moved to their registers: $moved"
 
 # trunk rule
 # the port net keeps the default rule, because a wide wire joining the pin makes L-shaped M5
-# metal that breaks the rectangle-only rule
-create_ndr -name clock_trunk -spacing *2 -width *2
+# metal that breaks the rectangle-only rule. Wide wires on M4 and M6 must be an odd multiple
+# of the minimum width, so the rule triples it.
+create_ndr -name clock_trunk -spacing *2 -width *3
 set net [$block findNet clk]
 while {1} {
   if {[$net getName] ne "clk"} {
