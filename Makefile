@@ -146,3 +146,4 @@ FORCE:
 
 include flow/backend.mk
 include checks/checks.mk
+include eco/stepping_b.mk

@@ -1,10 +1,11 @@
 CHECK_PYTHON = PYTHONDONTWRITEBYTECODE=1 python3
 CHECKS_WORK ?= $(BUILD)/checks
 export CHECKS_WORK
-CHECKS = check-scan-shift check-reset check-clock-tree check-slvt check-utilization check-spares check-power-sources
+CHECKS = check-scan-shift check-reset check-clock-tree check-slvt check-utilization check-spares check-power-sources \
+  check-compare-least
 POWER_SOURCES ?= signoff/vfe.power.toml
 
-.PHONY: checks checks-bad $(CHECKS) $(CHECKS:%=%-bad)
+.PHONY: checks checks-bad margins $(CHECKS) $(CHECKS:%=%-bad)
 
 # every check runs, and the target fails if any did
 checks:
@@ -32,6 +33,9 @@ check-utilization:
 check-spares:
 	$(CHECK_PYTHON) checks/spare_cells.py
 
+check-compare-least:
+	$(CHECK_PYTHON) checks/compare_least.py --netlist $(BUILD)/synth/$(DESIGN).v --netlist $(BUILD)/final/$(DESIGN).v
+
 # Each planted fault must fail its check for the reason planted, not for a missing input.
 # $(call expect_failure,command), with the result line matching EXPECTED
 expect_failure = @mkdir -p $(CHECKS_WORK); status=0; $(1) >$(CHECKS_WORK)/$@.txt 2>&1 || status=$$?; \
@@ -58,8 +62,13 @@ check-utilization-bad:
 	$(call expect_failure,$(CHECK_PYTHON) checks/utilization.py --stages floorplan --grow 0.2)
 
 check-spares-bad: EXPECTED = ^CHECK spare_cells: FAIL stage .*cells over
-check-spares-bad:
+check-spares-bad: check-spares-used-bad
 	$(call expect_failure,$(CHECK_PYTHON) checks/spare_cells.py --drop-channel 2)
+
+# spares that an ECO took off their tie no longer count, here the three clusters of the third channel
+check-spares-used-bad: EXPECTED = ^CHECK spare_cells: FAIL stage .*channel2 [0-9.]+ um \([0-9]+ of [0-9]+ cells over\)
+check-spares-used-bad:
+	$(call expect_failure,$(CHECK_PYTHON) checks/spare_cells.py --use-spare 'spare_[6-8]_*')
 
 # the committed feed points must be the ones that the final grid gives
 check-power-sources:
@@ -73,3 +82,28 @@ check-power-sources-bad:
 	@mkdir -p $(CHECKS_WORK)
 	sed '0,/"M9", [0-9.]*,/s//"M9", 1.000,/' signoff/vfe.power.toml >$(CHECKS_WORK)/moved.power.toml
 	$(call expect_failure,$(MAKE) --no-print-directory check-power-sources POWER_SOURCES=$(CHECKS_WORK)/moved.power.toml)
+
+# The planted fault is the synthesis without the least module, in which ABC folds the term into
+# the chain's next stage. Its script is cut from flow/synth.tcl when the target runs.
+LEAST_BAD = $(CHECKS_WORK)/compare_least_bad
+$(LEAST_BAD)/stamp: FORCE
+	$(call stamp,$(RTL_FILES) flow/synth.tcl,$(SYNTH_SETTINGS))
+$(LEAST_BAD)/$(DESIGN).v: $(LEAST_BAD)/stamp | libs
+	sed '/^# bit 0 of each score comparator/,/^$$/d' flow/synth.tcl >$(@D)/synth.tcl
+	! cmp -s flow/synth.tcl $(@D)/synth.tcl
+	RESULTS=$(@D) yosys -q -l $(@D)/synth.log -c $(@D)/synth.tcl
+
+check-compare-least-bad: EXPECTED = ^CHECK compare_least: FAIL .*bit 0 outside least_term in [1-9]
+check-compare-least-bad: $(LEAST_BAD)/$(DESIGN).v
+	$(call expect_failure,$(CHECK_PYTHON) checks/compare_least.py --netlist $<)
+
+# stepping B margins on the routed layout, one corner a session, on the parasitics that the
+# sign-off command keeps under build/signoff
+MARGINS_PARASITICS ?= build/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))/parasitics
+margins: $(BUILD)/margins/slow.txt $(BUILD)/margins/fast.txt
+$(BUILD)/margins/slow.txt: $(MARGINS_PARASITICS)/SS.spef
+$(BUILD)/margins/fast.txt: $(MARGINS_PARASITICS)/FF.spef
+$(BUILD)/margins/%.txt: $(BUILD)/final/$(DESIGN).odb checks/stepping_b_margins.tcl $(SDC) | libs
+	@mkdir -p $(@D)
+	CORNER=$* INPUT=$< SPEF=$(filter %.spef,$^) OUTPUT=$@ $(OPENROAD) -log $(@D)/$*.log checks/stepping_b_margins.tcl \
+	  || { rm -f $@; exit 1; }

@@ -4,8 +4,9 @@ Design checks
 The sign-off command judges function, equivalence, timing, layout and the
 decks. Scripts in ``checks/`` measure the targets that it does not: scan
 shift through every chain, the four-state reset, the clock tree, the SLVT share,
-utilization as the plan counts it, and the spare cells. A seventh holds the
-committed IR-drop feed points to the final power grid. Each reads the build
+utilization as the plan counts it, and the spare cells. Two more hold the
+comparators' bit-0 structure that stepping B patches, and the committed
+IR-drop feed points, to the design as built. Each reads the build
 products in place and prints one line::
 
    CHECK name: PASS|FAIL figures
@@ -54,6 +55,12 @@ OpenROAD runs with four threads.
      - the latest placed database
      - 2% of cell area, 30 um reach, 40 gates at the comparators
      - the spares of the third macro channel left out (``--drop-channel``)
+   * - ``check-compare-least``
+     - ``synth/vfe.v`` and ``final/vfe.v``
+     - in each of the eight comparators, ``least_term`` is the only path from
+       bit 0 of its inputs to ``greater``
+     - the synthesis without the kept module, in which ABC folds the term into
+       the chain's next stage
    * - ``check-power-sources``
      - ``final/vfe.odb``
      - ``signoff/vfe.power.toml`` equal to the feed points that
@@ -175,3 +182,12 @@ Spares are found by the names that the spare-cell step gives them
 
 The logic strip lies below the macro row. A macro channel is a gap of more than
 2 um between neighbouring macros.
+
+``make margins`` reports what stepping B needs of stepping A, on the final
+database and the sign-off command's parasitics, with the slow and the fast
+corner each loaded in a session of its own: setup slack through the eight
+comparators against the tie-break patch on the nearest spare ``NAND2``, setup
+slack of the reply-data register of ``STATUS`` bit 2 and of the list's drop
+strobe, hold at the spare flops that the flag would use, and the load margin of
+every net that the patch taps. It is a report, not a pass or fail check; it
+fails only when a section cannot be computed.

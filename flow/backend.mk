@@ -128,10 +128,11 @@ $(BUILD)/views/$(DESIGN).gds $(BUILD)/views/$(DESIGN).v: $(BUILD)/views/%: $(BUI
 	@mkdir -p $(@D)
 	cp $< $@
 
-# from a clean checkout to the GDS, then sign-off and the project's own checks
+# from a clean checkout to the GDS, then sign-off and the project's own checks, for stepping A
+# and then for stepping B, which is built from A's final database
 signoff: $(BUILD)/final/$(DESIGN).gds
 	@status=0; signoff run -j $(THREADS) $(SIGNOFF_CONFIG) || status=1; \
-	  if $(MAKE) -n checks >/dev/null 2>&1; then $(MAKE) checks || status=1; fi; exit $$status
+	  $(MAKE) checks || status=1; $(MAKE) signoff-b || status=1; exit $$status
 
 clean-backend:
 	rm -rf $(BUILD)/cts $(BUILD)/global_route $(BUILD)/detail_route $(BUILD)/eco $(BUILD)/final $(BUILD)/views \

@@ -26,6 +26,9 @@ step function signoff run signoff/vfe.toml --only lock,design,bench,coverage,mut
 step place make ci-place BUILD="$build"
 step floorplan-bad make check-floorplan-bad BUILD="$build"
 step early signoff run signoff/vfe.toml --early "$build/spares/vfe.odb"
+step b-synth make b-synth BUILD="$build"
+step b-function signoff run signoff/vfe_b.toml -D build="$build" --only lock,design,bench,coverage,mutants
+step b-early signoff run signoff/vfe_b.toml -D build="$build" --early "$build/b/synth/vfe.v"
 
 echo "failed steps: ${failures[*]:-none}"
 echo "ci: $passed passed, $failed failed"
