@@ -110,3 +110,8 @@ signoff-b: $(B_FINAL)/$(DESIGN).gds
 	@status=0; signoff run -j $(THREADS) -D build=$(BUILD) $(B_SIGNOFF_CONFIG) || status=1; \
 	  for target in xor check-xor-bad checks-b check-spares-used-b-bad; do \
 	    $(MAKE) --no-print-directory $$target || status=1; done; exit $$status
+
+# B's hand-off views, as A's
+.PHONY: b-views $(B_BUILD)/views
+b-views: $(B_BUILD)/views
+$(eval $(call views,$(B_FINAL),$(B_BUILD)/views))

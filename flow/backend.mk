@@ -48,7 +48,7 @@ BACKEND_SCRIPTS = flow/corners.tcl flow/clock_report.tcl flow/timing_report.tcl 
 # stages after CTS read the SDC once the tree is built.
 TREE_BUILT = CLOCK_TREE_BUILT=1
 
-.PHONY: cts global_route detail_route route eco final gds image views signoff clean-backend
+.PHONY: cts global_route detail_route route eco final gds image views $(BUILD)/views signoff clean-backend
 cts: $(BUILD)/cts/$(DESIGN).odb
 global_route: $(BUILD)/global_route/$(DESIGN).odb
 detail_route route: $(BUILD)/detail_route/$(DESIGN).odb
@@ -114,19 +114,31 @@ $(BUILD)/final/$(DESIGN)_clock.png: $(BUILD)/final/$(DESIGN).odb flow/clock_imag
   flow/database.py
 	$(OPENROAD_PYTHON) flow/clock_image.py $< $@ 2>&1 | $(UNLEAK)
 
-# hand-off views, one corner a session
-VIEWS = $(DESIGN).gds $(DESIGN).lef $(DESIGN).v $(DESIGN).sdc $(DESIGN)_slow.lib $(DESIGN)_fast.lib \
-  $(DESIGN)_slow.spef $(DESIGN)_fast.spef
-views: $(VIEWS:%=$(BUILD)/views/%)
-$(BUILD)/views/$(DESIGN)_%.lib $(BUILD)/views/$(DESIGN)_%.spef: $(BUILD)/final/$(DESIGN).odb flow/views.tcl | libs
-	@mkdir -p $(@D)
-	grep -v set_driving_cell $(SDC) >$(@D)/views_$*.sdc
-	$(TREE_BUILT) CORNER=$* INPUT=$< OUTPUT=$(@D)/$(DESIGN)_$*.lib VIEW_SDC=$(@D)/views_$*.sdc \
-	  $(MEASURE) $(OPENROAD) -log $(@D)/views_$*.log flow/views.tcl
-$(BUILD)/views/$(DESIGN).lef $(BUILD)/views/$(DESIGN).sdc: $(BUILD)/views/$(DESIGN)_slow.lib
-$(BUILD)/views/$(DESIGN).gds $(BUILD)/views/$(DESIGN).v: $(BUILD)/views/%: $(BUILD)/final/% $(BUILD)/final/$(DESIGN).gds
-	@mkdir -p $(@D)
-	cp $< $@
+# hand-off views of a final database, the Liberty and SPEF of each corner written in a session of its
+# own, and the SDC of each mode
+# $(call views,final folder,views folder)
+VIEW_CORNERS = slow typical fast
+VIEW_MODES = func shift
+define views
+$(2): $(foreach corner,$(VIEW_CORNERS),$(2)/$(DESIGN)_$(corner).lib $(2)/$(DESIGN)_$(corner).spef) \
+  $(foreach mode,$(VIEW_MODES),$(2)/$(DESIGN)_$(mode).sdc) $(2)/$(DESIGN).lef $(2)/$(DESIGN).gds $(2)/$(DESIGN).v
+$(2)/$(DESIGN)_%.lib $(2)/$(DESIGN)_%.spef: $(1)/$(DESIGN).odb flow/views.tcl | libs
+	@mkdir -p $$(@D)
+	grep -v set_driving_cell $(SDC) >$$(@D)/views_$$*.sdc
+	$(TREE_BUILT) CORNER=$$* MODE=func INPUT=$$< OUTPUT=$$(@D)/$(DESIGN)_$$*.lib VIEW_SDC=$$(@D)/views_$$*.sdc \
+	  $$(MEASURE) $(OPENROAD) -log $$(@D)/views_$$*.log flow/views.tcl
+$(2)/$(DESIGN)_%.sdc: $(1)/$(DESIGN).odb flow/views.tcl constraints/vfe_%.sdc | libs
+	@mkdir -p $$(@D)
+	grep -v set_driving_cell constraints/vfe_$$*.sdc >$$(@D)/views_$$*.sdc
+	$(TREE_BUILT) CORNER=slow MODE=$$* INPUT=$$< OUTPUT=$$@ VIEW_SDC=$$(@D)/views_$$*.sdc \
+	  $$(MEASURE) $(OPENROAD) -log $$(@D)/views_$$*.log flow/views.tcl
+$(2)/$(DESIGN).lef: $(2)/$(DESIGN)_slow.lib
+$(2)/$(DESIGN).gds $(2)/$(DESIGN).v: $(2)/%: $(1)/% $(1)/$(DESIGN).gds
+	@mkdir -p $$(@D)
+	cp $$< $$@
+endef
+views: $(BUILD)/views
+$(eval $(call views,$(BUILD)/final,$(BUILD)/views))
 
 # from a clean checkout to the GDS, then sign-off and the project's own checks, for stepping A
 # and then for stepping B, which is built from A's final database

@@ -19,6 +19,7 @@ cell_libs = $(foreach group,AO_$(1)_$(2)_nldm_211120 INVBUF_$(1)_$(2)_nldm_22012
   SIMPLE_$(1)_$(2)_nldm_211120 SEQ_$(1)_$(2)_nldm_220123,$(BUILD)/lib/asap7sc7p5t_$(group).lib)
 SLOW_LIBS = $(call cell_libs,LVT,SS) $(call cell_libs,SLVT,SS) $(call cell_libs,RVT,SS) $(MACRO_LIBS)
 FAST_LIBS = $(call cell_libs,LVT,FF) $(call cell_libs,SLVT,FF) $(call cell_libs,RVT,FF) $(MACRO_LIBS)
+TYPICAL_LIBS = $(call cell_libs,LVT,TT) $(call cell_libs,SLVT,TT) $(call cell_libs,RVT,TT) $(MACRO_LIBS)
 
 # synthesis
 SYNTH_LIBS = $(call cell_libs,LVT,SS)

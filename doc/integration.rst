@@ -1,0 +1,138 @@
+Integration notes
+=================
+
+The unit is delivered as a hardened block in two steppings. Stepping A is the
+closed design; stepping B is a metal-only respin of A's final layout in which
+only spare cells are rewired. Both have the same outline, pins, power grid,
+clock tree and cell placement, so chip integration places either one in the
+same way. This document gives what the chip needs to place and time the block.
+Figures are from the runs named in the README's table.
+
+Views
+-----
+
+The views are generated, not kept in the repository. After ``make signoff``
+(or ``make gds`` and ``make b-gds``), ``make views`` writes stepping A's views
+to ``build/views`` and ``make b-views`` writes stepping B's to
+``build/b/views``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - file
+     - content
+   * - ``vfe.gds``
+     - layout, with the standard cells merged; the SRAMs are black boxes
+   * - ``vfe.lef``
+     - abstract: outline, pins and obstructions
+   * - ``vfe.v``
+     - netlist of the final database, without fill and tap cells
+   * - ``vfe_slow.lib``, ``vfe_typical.lib``, ``vfe_fast.lib``
+     - timing models at SS, TT and FF, function mode, each written in a
+       session with only that corner loaded
+   * - ``vfe_slow.spef``, ``vfe_typical.spef``, ``vfe_fast.spef``
+     - parasitics of the final layout
+   * - ``vfe_func.sdc``, ``vfe_shift.sdc``
+     - constraints of each mode as the timer resolved them once the tree was
+       built
+
+The Liberty views are written from constraints without ``set_driving_cell``,
+because the timing model would otherwise count the clock port's driver into
+every arc and show the chip better hold than the block has.
+
+Outline and pins
+----------------
+
+The die is 306.72 x 155.52 um, the core 302.40 x 151.20 um inside a 2.16 um
+margin. The ten SRAMs stand along the north edge of the core.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 30
+
+   * - pins
+     - edge
+     - layer
+     - range
+   * - pixels, commands, replies
+     - west
+     - M4
+     - y 4.2 to 69.5 um
+   * - keypoints
+     - east
+     - M4
+     - the logic strip
+   * - ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
+     - south
+     - M5
+     - x 2.6 to 19.0 um
+
+Signals use M2 to M7 inside the block; M8 and M9 carry only power. The chip
+must not route over the block below M8.
+
+Power
+-----
+
+``VDD`` and ``VSS`` are block pins on every M9 strap, 1.6 um wide at a 7.2 um
+pitch. The block's static IR-drop figure assumes that the chip feeds each rail
+from bumps on a 50 um grid per rail, the two rails' grids offset by 25 um, with
+16 um pads on the block's M9 straps, and that the chip's own drop down to those
+points is accounted for at the chip level. The feed points are listed in
+``signoff/vfe.power.toml``. The figure also adds 5 mW to each SRAM, as the
+specification assumes. Drop at the block and at the chip add up, so the chip's
+share must leave room for the block's figure.
+
+Clock
+-----
+
+``clk`` enters at the south-west corner and is buffered inside the block. The
+chip must balance its clock to the block's insertion delay, which the Liberty
+views carry. The README gives the insertion delay and skew over the block's
+registers at SS, TT and FF, as the project's clock-tree check measured them on
+the final layout. The SRAM clock pins are clocked about 60 ps ahead of the
+registers' mean arrival.
+
+Port budgets
+------------
+
+External delays are counted from the mean clock arrival at the block's
+registers, not from the clock pin. The budgets are those of the specification:
+365 ps on pixel inputs, 455 ps on commands and replies, 410 ps on keypoint
+outputs, each output loaded with 10 fF and each input driven by a
+``BUFx4_ASAP7_75t_R``. In scan shift every port has 1 ns in a 5.0 ns period.
+
+Reset and test
+--------------
+
+``rst_n`` is asynchronous at the pin and synchronised inside the block. It must
+stay low for at least two rising edges of ``clk``, with the clock running.
+
+Scan is full: 16 chains of 482 or 483 flops between ``scan_in[i]`` and
+``scan_out[i]``, shifted at 200 MHz with ``scan_en`` high. Every chain inverts
+between flops, because the scan flop has only an inverted output. In function
+mode ``scan_en`` must be held low.
+
+SRAM models
+-----------
+
+The SRAMs are the platform's ``fakeram`` macros, which have a typical timing
+view only. Every timing figure through an SRAM pin and every power and IR-drop
+figure is therefore an estimate, and the chip must repeat its timing with the
+final SRAM views.
+
+Steppings
+---------
+
+Stepping B differs from A in two behaviours, both described in the interface
+specification (Steppings): of two neighbouring centres with equal scores, the
+earlier in raster order gives a record, where A gives none; and ``STATUS`` bit 2
+is the sticky ``OVERFLOW`` flag, where A reads 0. ``ID`` reads the same value in
+both, so software tells them apart by behaviour only: after a record has been
+dropped at a full list, ``STATUS`` bit 2 reads 1 in B and 0 in A.
+
+The masks of B differ from A's only on M2 and above. ``make xor`` compares the
+two GDS files layer by layer and writes ``build/b/xor/report.txt``, which lists
+every layer, fails if any layer at or below M1 differs, and gives the changed
+area and its bounding boxes on each metal and via layer above. An excerpt of
+that report is kept under ``runs/``.
