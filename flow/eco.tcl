@@ -47,8 +47,8 @@ dict for {pin corners} $latencies {
 dict for {gate_name gate} $late_gates {
   set clock_pin [$gate findITerm CLK]
   set delay [[[$clock_pin getNet] getFirstOutput] getInst]
-  if {![regexp {^(delaybuf|clock_delay)} [$delay getName]]} {
-    puts "eco: $gate_name is late, with no delay buffer ahead of it"
+  if {![string match BUF* [[$delay getMaster] getName]] || [[$delay findITerm A] getNet] eq [$block findNet clk]} {
+    puts "eco: $gate_name is late, with no buffer ahead of it below the clock port"
     continue
   }
   set output [$clock_pin getNet]
