@@ -22,11 +22,12 @@ report_worst_slack -min -digits 1
 report_tns -digits 1
 
 # clock insertion on extracted wires
-# the routed tree can end a few ps above the tree stage's estimate, and the ECO's own routing
-# added up to 7 ps more. The clock gate of every register that arrives later than CLOCK_TRIM_PS
-# at the slow corner moves one delay buffer up its chain, so that its branch arrives a buffer
-# earlier; a delay buffer left without a load is removed. The nets whose pins change are routed
-# again below, and the timing repair that follows sees the earlier branches.
+# the routed tree can end a few ps above the tree stage's estimate, the ECO's own routing
+# added up to 7 ps more, and the project's check also counts the clock port's driving cell
+# (7 ps). The clock gate of every register that arrives later than CLOCK_TRIM_PS at the slow
+# corner moves one buffer up its chain, so that its branch arrives a buffer earlier; a buffer
+# left without a load is removed. The nets whose pins change are routed again below, and the
+# timing repair that follows sees the earlier branches.
 set trimmed_nets {}
 set late_gates [dict create]
 lassign [::clock_arrival::measure clk] name latencies means
