@@ -82,13 +82,18 @@ $(BUILD)/detail_route/$(DESIGN).odb: $(BUILD)/stamps/detail_route | libs
 
 # the last timing misses, repaired on extracted wires and routed again
 $(BUILD)/stamps/eco: $(BUILD)/detail_route/$(DESIGN).odb FORCE
-	$(call stamp,$(BUILD)/detail_route/$(DESIGN).odb $(SDC) flow/extract.tcl flow/eco.tcl $(BACKEND_SCRIPTS),\
+	$(call stamp,$(BUILD)/detail_route/$(DESIGN).odb $(SDC) flow/extract.tcl flow/clock_trim.tcl flow/eco.tcl \
+	  $(BACKEND_SCRIPTS),\
 	  $(DETAIL_ROUTE_SETTINGS) ECO_HOLD_MARGIN_PS ECO_SETUP_MARGIN_PS CLOCK_TRIM_PS RCX_RULES)
 $(BUILD)/eco/$(DESIGN).odb: $(BUILD)/stamps/eco | libs
 	@mkdir -p $(@D); rm -f $(@D)/time.txt
-	$(TREE_BUILT) INPUT=$(BUILD)/detail_route/$(DESIGN).odb OUTPUT=$(@D)/routed.spef $(MEASURE) $(OPENROAD) \
+	$(TREE_BUILT) INPUT=$(BUILD)/detail_route/$(DESIGN).odb OUTPUT=$(@D)/measured.spef $(MEASURE) $(OPENROAD) \
 	  -log $(@D)/extract.log flow/extract.tcl
-	$(TREE_BUILT) INPUT=$(BUILD)/detail_route/$(DESIGN).odb OUTPUT=$@ $(MEASURE) $(OPENROAD) \
+	$(TREE_BUILT) INPUT=$(BUILD)/detail_route/$(DESIGN).odb SPEF=$(@D)/measured.spef OUTPUT=$(@D)/trimmed.odb \
+	  $(MEASURE) $(OPENROAD) -log $(@D)/clock_trim.log flow/clock_trim.tcl
+	$(TREE_BUILT) INPUT=$(@D)/trimmed.odb OUTPUT=$(@D)/routed.spef $(MEASURE) $(OPENROAD) \
+	  -log $(@D)/extract_trimmed.log flow/extract.tcl
+	$(TREE_BUILT) INPUT=$(@D)/trimmed.odb OUTPUT=$@ $(MEASURE) $(OPENROAD) \
 	  -log $(@D)/eco.log flow/eco.tcl || { rm -f $@; exit 1; }
 
 # fill, final database, DEF and netlist, then the GDS from the DEF

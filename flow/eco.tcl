@@ -21,52 +21,6 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 
-# clock insertion on extracted wires
-# the routed tree can end a few ps above the tree stage's estimate, the ECO's own routing
-# added up to 7 ps more, and the project's check also counts the clock port's driving cell
-# (7 ps). The clock gate of every register that arrives later than CLOCK_TRIM_PS at the slow
-# corner moves one buffer up its chain, so that its branch arrives a buffer earlier; a buffer
-# left without a load is removed. The nets whose pins change are routed again below, and the
-# timing repair that follows sees the earlier branches.
-set trimmed_nets {}
-set late_gates [dict create]
-lassign [::clock_arrival::measure clk] name latencies means
-dict for {pin corners} $latencies {
-  if {[dict get $corners slow] * 1e12 <= $::env(CLOCK_TRIM_PS)} {
-    continue
-  }
-  set net [[sta::sta_to_db_pin $pin] getNet]
-  for {set depth 0} {$depth < 8} {incr depth} {
-    set driver [[$net getFirstOutput] getInst]
-    if {[string match ICG* [[$driver getMaster] getName]]} {
-      dict set late_gates [$driver getName] $driver
-      break
-    }
-    set net [[$driver findITerm A] getNet]
-  }
-}
-dict for {gate_name gate} $late_gates {
-  set clock_pin [$gate findITerm CLK]
-  set delay [[[$clock_pin getNet] getFirstOutput] getInst]
-  if {![string match BUF* [[$delay getMaster] getName]] || [[$delay findITerm A] getNet] eq [$block findNet clk]} {
-    puts "eco: $gate_name is late, with no buffer ahead of it below the clock port"
-    continue
-  }
-  set output [$clock_pin getNet]
-  set input [[$delay findITerm A] getNet]
-  $clock_pin disconnect
-  $clock_pin connect $input
-  lappend trimmed_nets $input
-  if {[llength [$output getITerms]] == 1} {
-    puts "eco: $gate_name moved ahead of [$delay getName], which is removed"
-    odb::dbInst_destroy $delay
-    odb::dbNet_destroy $output
-  } else {
-    puts "eco: $gate_name moved ahead of [$delay getName]"
-    lappend trimmed_nets $output
-  }
-}
-
 # repair on extracted wires, with the router kept in step
 # every placed cell is locked, so legalization moves only new and resized cells and the
 # wires of the others stay valid; buffer removal is off for the same reason
@@ -82,6 +36,20 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -skip_buffer_removal
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS)
+# the gates that the clock trim moved are connected again inside the incremental window, so
+# that the global router takes their nets as changed
+set file [open $reports/trimmed.txt]
+foreach name [split [string trim [read $file]] \n] {
+  if {$name eq ""} {
+    continue
+  }
+  set pin [[$block findInst $name] findITerm CLK]
+  set net [$pin getNet]
+  $pin disconnect
+  $pin connect $net
+}
+close $file
+
 set resized 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -137,11 +105,6 @@ foreach inst [$block getInsts] {
       dict set cleared [$net getName] $net
     }
     break
-  }
-}
-foreach net $trimmed_nets {
-  if {[$net getWire] ne "NULL"} {
-    dict set cleared [$net getName] $net
   }
 }
 dict for {name net} $cleared {
