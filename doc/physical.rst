@@ -399,3 +399,48 @@ edges, blockages and halos, pin edges, routing layers against the locked top
 layer, the chains, and the spare share and reach. ``make check-floorplan-bad``
 runs it on the edits in ``tests/cases/floorplan_bad.json`` (a turned macro and
 two pins on the wrong edges) and passes only if the check fails.
+
+Margins for stepping B
+----------------------
+
+Stepping B may add, move or resize no cell, so whatever it needs must be left in
+stepping A. ``make margins`` measures it on A's final database with the sign-off
+command's parasitics, the slow and the fast corner each in a session of its own.
+The figures below are from the clean build at commit 7d650e3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - margin
+     - measured
+     - needed
+   * - setup slack through the eight comparators, SS
+     - 398.7 to 418.9 ps
+     - the patch's delay
+   * - tie-break patch on the nearest spare ``NAND2x1`` (1.4 to 3.1 um away)
+     - 22.9 to 52.2 ps
+     - within the 60 ps reserve
+   * - setup slack through the four patched comparators with the patch, SS
+     - 365.7 to 398.4 ps
+     - above 0
+   * - setup slack into the reply register of ``STATUS`` bit 2, SS
+     - 356.6 ps
+     - the flag's read path
+   * - setup slack into and out of the list's drop strobe, SS
+     - 250.4 and 635.4 ps
+     - the flag's set path
+   * - hold slack from the drop strobe through two spare gates into the
+       nearest spare flop, FF
+     - +45.5 ps
+     - above 0
+   * - load margin on the nets that B taps, for one more input and 30 um
+     - 15.8 fF or more; slew 203 ps or less against 320
+     - above 0
+
+The tie-break is patched at the kept least-significant term of each comparator
+(review finding B1). Synthesis keeps that term as a module of its own, so the
+chain's next stage reads the kept net and nothing else carries bit 0, which
+``make check-compare-least`` shows on the synthesized and the final netlist.
+The south-east comparator's patch costs the most, 52.2 ps, because its spare
+is the farthest from the term's loads; it still leaves 7.8 ps of the reserve.

@@ -4,6 +4,8 @@ Runs
 Each row is one run of the flow or of the sign-off command that decided
 something. The records beside this file give the cause, the fix and the figures
 before and after. Slack is at the slow corner in function mode, in ps.
+``layout.png`` and ``clock_tree.png`` are drawn from the final database by
+``flow/layout_image.py`` and ``flow/clock_image.py`` (``make image``).
 
 .. list-table::
    :header-rows: 1
@@ -128,3 +130,13 @@ before and after. Slack is at the slow corner in function mode, in ps.
      - 0
      - 8,047
      - 2026-signoff-run-4.rst
+   * - clean build, tree and grid changes
+     - f316bdf
+     - GDS and full sign-off
+     - +8.9
+     - 0
+     - +8.9 (FF)
+     - 0
+     - 2
+     - 8,061
+     - 2026-closure-tree-and-grid.rst
