@@ -63,7 +63,9 @@ Findings on the plan
      - high
      - The eight comparators are a kept hierarchy of MSB-first chains with a named
        least-significant term; spares within 30 um; 60 ps of slack reserved.
-     - stepping B respin run
+     - ``make margins`` on stepping A (patch 22.9 to 52.2 ps against the 60 ps
+       reserve); stepping B run: one spare ``NAND2x1`` a comparator, and B
+       equivalent to its patched RTL (``runs/2026-stepping-b.rst``)
    * - R7
      - A ready register cleared only by the synchronised reset accepts a beat or
        command in a cycle in which the logic behind it is already in reset.

@@ -140,3 +140,23 @@ before and after. Slack is at the slow corner in function mode, in ps.
      - 2
      - 8,061
      - 2026-closure-tree-and-grid.rst
+   * - clean build, leaf buffers at their registers, ECO slew repair, trunk rule
+     - 7d650e3
+     - GDS and full sign-off (SIGNOFF PASS)
+     - +17.8
+     - 0
+     - +9.0 (FF)
+     - 0
+     - 0
+     - 8,047
+     - 2026-closure-tree-and-grid.rst
+   * - stepping B from the 7d650e3 layout
+     - 1d797e8
+     - B's GDS and full sign-off
+     - +17.8
+     - 0
+     - +9.0 (FF)
+     -
+     - 6
+     - 8,047
+     - 2026-stepping-b.rst
