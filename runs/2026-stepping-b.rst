@@ -87,3 +87,19 @@ scratch session. The frozen check counts each new ``VIA12`` on a spare's pin
 as a change on M1; that item stands in ``signoff/pending`` as a fault of the
 command, with the GDS XOR in its place. The record check wants a run with
 ``--record``, which was not made.
+
+GDS XOR and own checks
+----------------------
+
+``tools/gds_xor.py`` compared the two GDS files layer by layer (run by hand on
+the two final GDS files; ``make signoff-b`` was stopped at its XOR step, which
+began to rebuild A's ECO stage because the ECO scripts had changed since A's
+build; ``runs/stepping-b-xor.txt`` keeps one line per layer)::
+
+    M1               19/0    base  identical
+    M2               20/0    upper  4.6983 um2 in 24 areas
+    M3               30/0    upper  11.1841 um2 in 8 areas
+    XOR PASS every layer at or below M1 is identical; changed above: M2, V1, V2, M3, V3, M4, V4, M5, V5, M6
+
+The planted case (one cell moved by a site, ``make check-xor-bad``) was seen to
+fail on an earlier pair of layouts of the same flow and was not run on this one.
