@@ -103,3 +103,18 @@ build; ``runs/stepping-b-xor.txt`` keeps one line per layer)::
 
 The planted case (one cell moved by a site, ``make check-xor-bad``) was seen to
 fail on an earlier pair of layouts of the same flow and was not run on this one.
+
+A's own checks on B's layout (``make checks`` with ``BUILD=build/b`` and A's
+stages before the final one linked in) gave the same results as on A, with the
+spare share now counting only free spares::
+
+    CHECK scan_shift: PASS stage final, 7719 scan flops, chain lengths 0:482 1:483 ... 15:482
+    CHECK reset_four_state: PASS synth: 0 unknown outputs ...; final: 0 unknown outputs ...
+    CHECK clock_tree: FAIL insertion/skew ps (limits 350/80): ... final slow func 358/72 ...
+    CHECK spare_cells: PASS stage final, free spares 2.24% of cell area (at least 2%), 2.13 um2 of spares in use,
+      52 spare gates within 30 um of the comparators (at least 40); ... macro_row 28.6 um
+    CHECK compare_least: PASS synth: bit 0 only through least_term in all 8 comparators; final: ...
+
+The clock-tree figures are A's to the picosecond, so B inherits A's open
+insertion delay and nothing else. The scan chains still shift through the flag's
+spare flop.
