@@ -218,3 +218,44 @@ nets around its new and resized cells added 6.7 ps. The project's check reads
 delay of the clock port's driving cell (``BUFx4_ASAP7_75t_R`` in the SDC) into
 the arrival. The ECO stage now trims insertion before it repairs: the gate of
 every register that arrives after 338 ps at SS moves one buffer up its chain.
+
+Clock trim in the ECO stage
+---------------------------
+
+The trim first ran inside the ECO session and stopped there with ``EST-0104``
+(the repair refuses a netlist edited after its parasitics were read), and its
+second run was killed for memory while stepping B's sign-off ran beside it. It
+now runs in a session of its own (``flow/clock_trim.tcl``). The third run
+started from the 7d650e3 build's detailed route (stage inputs identical to
+those at commit 0b214eb, so make reused them by content hash) and redid the ECO
+stage and everything after it. The trim moved eight gates one buffer up their
+chains::
+
+    eco: u_window.g_column\[0\].u_gate.u_icg moved ahead of clock_delay4548, which is removed
+    eco: u_window.g_column\[7\].u_gate.u_icg moved ahead of delaybuf_5_clk, which is removed
+
+The ECO then added 124 hold buffers and 3 resized cells for the earlier
+branches, and routed 13,806 nets again. The flow's final report read insertion
+333.9 ps and skew 54.1 ps at SS (350.8 and 70.2 before). The sign-off command
+failed one hold endpoint by 0.2 ps::
+
+    FAIL  slack        34 of 36 items passed, 373 s
+            fail hold/func/FF: -0.000196 ns (at least 0), u_record_out.first_beat$_SDFF_PP0_/QN to
+            u_harris.g_slot[6].entry[13]$_DFF_P_/SI; 1 of 16703 endpoints miss, by 0.000196 ns in all
+
+The path is a scan shift path whose wires the ECO's own routing changed after
+its hold repair, so the repair's 10 ps margin did not hold for it. A second
+repair round on the routed database is the next step; no such run was made.
+
+Every project check passed on that layout::
+
+    CHECK clock_tree: PASS insertion/skew ps (limits 350/80): ... final slow func 342/56, final typical func 275/49,
+      final fast func 242/47 ...; SRAM lead 31 to 81 ps (intended 60)
+    CHECK scan_shift: PASS stage final, 7719 scan flops, chain lengths 482 to 483
+    CHECK slvt_share: PASS stage final, SLVT 2.81% of 60276 cells (limit 28%)
+    CHECK spare_cells: PASS stage final, free spares 2.26% of cell area (at least 2%)
+    CHECK compare_least: PASS synth: bit 0 only through least_term in all 8 comparators; final: ...
+
+Its sign-off figures besides the hold miss: setup +10.1 ps (SS), clock-pin slew
+48.0 ps at TT, skew 54.1 ps, IR drop 1.24% at 109.8 mW, no DRC or router
+marker.

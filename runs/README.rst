@@ -160,3 +160,13 @@ before and after. Slack is at the slow corner in function mode, in ps.
      - 6
      - 8,047
      - 2026-stepping-b.rst
+   * - ECO with the clock trim, from the 7d650e3 detailed route
+     - 0b214eb
+     - GDS and full sign-off
+     - +10.1
+     - 0
+     - -0.2 (FF)
+     - 0
+     - 0
+     - 8,062
+     - 2026-closure-tree-and-grid.rst
