@@ -62,7 +62,7 @@ proc centre {inst} {
   return [list [expr {[$box xMin] + [$box xMax]}] [expr {[$box yMin] + [$box yMax]}]]
 }
 
-# database helpers
+# database queries
 proc is_register {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isClocked] || [[$iterm getMTerm] getName] in {CLK clk}} {
@@ -197,7 +197,7 @@ proc estimate {nets} {
   }
 }
 
-# timing helpers, in picoseconds
+# timing queries, in picoseconds
 proc worst_path {args} {
   set ends [find_timing_paths {*}$args -group_path_count 1 -endpoint_path_count 1]
   set worst {}
