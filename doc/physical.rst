@@ -260,7 +260,12 @@ because an LVT tree missed the insertion budget. The clock gates are
 40 um: clock wires are resistive enough here that a leaf's slew follows its
 wire length more than its driver, and clusters of 30 within 60 um left leaves
 that reach spare flops across the strip above the 60 ps clock-pin slew limit
-at the typical corner. The SRAM clock pins are taken
+at the typical corner. Each clock gate is placed at the centroid of its
+registers before the tree is built, and each leaf buffer that drives only
+registers is moved to theirs afterwards, because the tree builder left some of
+both up to 75 um away. After detailed routing, the ECO stage moves the clock
+gate of any register that arrives later than 330 ps at SS one buffer up its
+chain (``flow/clock_trim.tcl``). The SRAM clock pins are taken
 off the tree while it is built and hung on the register tree afterwards, about
 60 ps ahead of the registers' mean arrival, which covers their hold time and
 helps their read.
