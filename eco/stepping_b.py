@@ -165,7 +165,7 @@ def read_mapped(path, name):
 
 
 def m1_rects(wire, layer):
-    # the wire's shapes on the layer, via enclosures included
+    # the wire's shapes on the layer (M1 or any other), via enclosures included
     rects = []
     paths = odb.dbWirePathItr()
     paths.begin(wire)
@@ -478,7 +478,49 @@ def patch(arguments):
 
 # Routing runs in a scratch session from the DEF. Every held net is made special, with its shapes as
 # special wires, so that the router sees them as fixed metal and routes only the changed nets.
+# The router checks no corner spacing against special wiring, so a session of its own then checks
+# the spliced wiring as ordinary nets (step check). The spots of its markers, and of any M1 metal
+# past the pins, are blocked on their layer in a fresh routing session, which routes the changed nets
+# again; the blockages exist only in the routing sessions.
 def route(arguments):
+    folder = arguments.folder
+    blocked = folder / "blocked.json"
+    blocked.write_text("[]")
+    attempts = 8
+    command = ["openroad", "-python", "-no_splash", "-threads", os.environ.get("THREADS", "4"), "-exit", __file__]
+    for attempt in range(1, attempts + 1):
+        with open(folder / f"route_{attempt}.log", "w") as log:
+            subprocess.run(command + ["route-once", str(folder)], stdout=log, stderr=subprocess.STDOUT, check=True)
+        result = json.loads((folder / "route_once.json").read_text())
+        print(f"routing {attempt}: {result['routed']} nets routed, {result['markers']} router markers, "
+              f"{len(result['outside'])} pieces of M1 outside the pins")
+        spots = json.loads(blocked.read_text())
+        if result["outside"]:
+            for x1, y1, x2, y2 in result["outside"]:
+                x1, x2 = (x1 + 1, x2 - 1) if x2 - x1 >= 4 else (x1, x2)
+                y1, y2 = (y1 + 1, y2 - 1) if y2 - y1 >= 4 else (y1, y2)
+                spots.append({"layer": "M1", "rect": [x1, y1, x2, y2], "why": "M1 past a pin"})
+        else:
+            with open(folder / f"check_{attempt}.log", "w") as log:
+                subprocess.run(command + ["check", str(folder)], stdout=log, stderr=subprocess.STDOUT, check=True)
+            markers = json.loads((folder / "markers.json").read_text())
+            print(f"routing {attempt}: {len(markers)} rule-check markers on the changed nets")
+            if not markers and not result["markers"]:
+                return
+            if not markers:
+                raise SystemExit(f"the router leaves {result['markers']} markers, see {folder / 'drc.rpt'}")
+            grow = 5
+            for marker in markers:
+                x1, y1, x2, y2 = marker["rect"]
+                print(f"  blocked: {marker['type']} on {marker['layer']}, {' and '.join(marker['nets'])}, "
+                      f"at {marker['rect']}")
+                spots.append({"layer": marker["layer"], "rect": [x1 - grow, y1 - grow, x2 + grow, y2 + grow],
+                              "why": marker["type"]})
+        blocked.write_text(json.dumps(spots, indent=1))
+    raise SystemExit(f"the changed nets are not clean after {attempts} routings, see {folder}")
+
+
+def route_once(arguments):
     folder = arguments.folder
     tech, design, block = open_block(folder / "patched.def")
     changed = set((folder / "changed_nets.txt").read_text().split())
@@ -522,38 +564,28 @@ def route(arguments):
         design.evalTclString(f"set_global_routing_layer_adjustment {layer} {value}")
     design.evalTclString(f"set_thread_count {os.environ.get('THREADS', '4')}")
 
-    # The router's via pads on M1 can reach past the pin, which would change the M1 mask. Where one
-    # does, the spot past the pin is blocked in this session and the changed nets are routed again.
+    # The router's via pads on M1 can reach past the pin, which would change the M1 mask: the masters
+    # of cells on changed nets get M1 blockages next to their pins, and the spots found by earlier
+    # routings are blocked too.
     first = block.getTech().findLayer("M1")
     guard_pins(block, changed, first)
+    for spot in json.loads((folder / "blocked.json").read_text()):
+        odb.dbObstruction_create(block, block.getTech().findLayer(spot["layer"]), *spot["rect"])
+        print(f"blocked on {spot['layer']} at {spot['rect']}: {spot['why']}")
     stubs = {}
     for stub in json.loads((folder / "stubs.json").read_text())["stubs"]:
         stubs.setdefault(stub["net"], []).append(tuple(stub["rect"]))
-    for attempt in range(1, 5):
-        for name in changed:
-            net = block.findNet(name)
-            if net is not None and net.getWire() is not None:
-                odb.dbWire_destroy(net.getWire())
-        design.evalTclString("global_route -congestion_iterations 50 -verbose")
-        design.evalTclString(f"detailed_route -output_drc {folder / 'drc.rpt'} -verbose 1")
-        outside = []
-        for name in sorted(changed):
-            net = block.findNet(name)
-            if net is None or net.getWire() is None:
-                continue
-            pins = [(pin.xMin(), pin.yMin(), pin.xMax(), pin.yMax()) for iterm in net.getITerms()
-                    for layer, pin in iterm.getGeometries() if layer == first] + stubs.get(name, [])
-            for rect in m1_rects(net.getWire(), first):
-                outside += subtract(rect, pins)
-        print(f"routing {attempt}: {len(outside)} pieces of M1 outside the pins")
-        if not outside:
-            break
-        if attempt == 4:
-            raise SystemExit(f"M1 metal outside the pins after {attempt} routings: {outside[:5]}")
-        for x1, y1, x2, y2 in outside:
-            x1, x2 = (x1 + 1, x2 - 1) if x2 - x1 >= 4 else (x1, x2)
-            y1, y2 = (y1 + 1, y2 - 1) if y2 - y1 >= 4 else (y1, y2)
-            odb.dbObstruction_create(block, first, x1, y1, x2, y2)
+    design.evalTclString("global_route -congestion_iterations 50 -verbose")
+    design.evalTclString(f"detailed_route -output_drc {folder / 'drc.rpt'} -verbose 1")
+    outside = []
+    for name in sorted(changed):
+        net = block.findNet(name)
+        if net is None or net.getWire() is None:
+            continue
+        pins = [(pin.xMin(), pin.yMin(), pin.xMax(), pin.yMax()) for iterm in net.getITerms()
+                for layer, pin in iterm.getGeometries() if layer == first] + stubs.get(name, [])
+        for rect in m1_rects(net.getWire(), first):
+            outside += subtract(rect, pins)
     design.evalTclString(f"write_def {folder / 'routed.def'}")
 
     unrouted = [name for name in changed if block.findNet(name) is not None
@@ -562,9 +594,8 @@ def route(arguments):
         raise SystemExit(f"nets left unrouted: {unrouted}")
     markers = (folder / "drc.rpt").read_text().count("violation type")
     routed = sum(1 for name in changed if block.findNet(name) is not None and block.findNet(name).getWire() is not None)
-    print(f"{routed} nets routed, {markers} DRC markers")
-    if markers:
-        raise SystemExit(f"the routed nets leave {markers} DRC markers, see {folder / 'drc.rpt'}")
+    (folder / "route_once.json").write_text(json.dumps({"routed": routed, "markers": markers, "outside": outside}))
+    print(f"{routed} nets routed, {markers} router markers, {len(outside)} pieces of M1 outside the pins")
 
 
 def def_nets(path):
@@ -585,8 +616,8 @@ def def_nets(path):
     return text, start, end, blocks, order
 
 
-def splice(arguments):
-    folder = arguments.folder
+def spliced_text(folder):
+    # the patched DEF with the changed nets' wiring from the routing session, and their M1 stubs
     text, start, end, patched, order = def_nets(folder / "patched.def")
     _, _, _, routed, _ = def_nets(folder / "routed.def")
     changed = set((folder / "changed_nets.txt").read_text().split())
@@ -625,9 +656,14 @@ def splice(arguments):
                       f"( * {rect[3] - half} )")
         patched[name] = entry + " ;\n"
     body = "".join(patched[name] for name in order)
-    spliced = text[:start.end()] + body + text[end + 1:]
+    return text[:start.end()] + body + text[end + 1:], taken, len(order)
+
+
+def splice(arguments):
+    folder = arguments.folder
+    spliced, taken, count = spliced_text(folder)
     (folder / "spliced.def").write_text(spliced)
-    print(f"{taken} routed nets spliced into {len(order)}")
+    print(f"{taken} routed nets spliced into {count}")
     tech, design, block = open_block(folder / "spliced.def")
     design.evalTclString("add_global_connection -net VDD -pin_pattern {^VDD$} -power")
     design.evalTclString("add_global_connection -net VSS -pin_pattern {^VSS$} -ground")
@@ -641,6 +677,68 @@ def splice(arguments):
             if match[2] == "tie" and inst.findITerm("L").getNet() is not None:
                 inst.findITerm("L").getNet().setDoNotTouch(True)
     design.writeDb(str(arguments.output))
+
+
+# The routing session holds the other nets as special wiring, and the router checks no corner
+# spacing against special wiring. This step reads the spliced wiring as ordinary nets, as a routed
+# block is, and runs the router's own rule check around the changed nets. The markers that touch
+# a changed net are written for the routing session, which blocks their spots and routes again.
+def check(arguments):
+    folder = arguments.folder
+    spliced, _, _ = spliced_text(folder)
+    (folder / "check.def").write_text(spliced)
+    tech, design, block = open_block(folder / "check.def")
+    changed = set((folder / "changed_nets.txt").read_text().split())
+    plain = {name.replace("\\", "") for name in changed}
+    reach = 1000
+    boxes = []
+    for name in sorted(changed):
+        net = block.findNet(name)
+        if net is None or net.getWire() is None:
+            continue
+        rects = [rect for layer in ("M2", "M3", "M4", "M5", "M6", "M7")
+                 for rect in m1_rects(net.getWire(), block.getTech().findLayer(layer))]
+        if rects:
+            boxes.append([min(rect[0] for rect in rects) - reach, min(rect[1] for rect in rects) - reach,
+                          max(rect[2] for rect in rects) + reach, max(rect[3] for rect in rects) + reach])
+    merged = []
+    for box in sorted(boxes):
+        for other in merged:
+            if box[0] <= other[2] and other[0] <= box[2] and box[1] <= other[3] and other[1] <= box[3]:
+                other[:] = [min(box[0], other[0]), min(box[1], other[1]), max(box[2], other[2]),
+                            max(box[3], other[3])]
+                break
+        else:
+            merged.append(box)
+    if block.getGCellGrid() is None:
+        grid = odb.dbGCellGrid_create(block)
+        die = block.getDieArea()
+        step = 3000
+        grid.addGridPatternX(die.xMin(), die.dx() // step, step)
+        grid.addGridPatternY(die.yMin(), die.dy() // step, step)
+    design.evalTclString(f"set_thread_count {os.environ.get('THREADS', '4')}")
+    markers = []
+    units = block.getDbUnitsPerMicron()
+    for index, box in enumerate(merged):
+        report = folder / f"check_{index}.rpt"
+        design.evalTclString(f"drt::check_drc -box {{{' '.join(map(str, box))}}} -output_file {report} "
+                             f"-marker_name check_{index}")
+        text = report.read_text() if report.exists() else ""
+        found = re.findall(r"violation type: (.*)\n\s*srcs: (.*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - "
+                           r"\(([-\d.]+), ([-\d.]+)\) on Layer (\S+)", text)
+        if text.count("violation type") != len(found):
+            raise SystemExit(f"{report}: {text.count('violation type')} markers, {len(found)} read")
+        for kind, sources, x1, y1, x2, y2, layer in found:
+            nets = [source[4:].replace("\\", "") for source in sources.split() if source.startswith("net:")]
+            markers.append({"type": kind, "layer": layer, "nets": nets,
+                            "rect": [round(float(value) * units) for value in (x1, y1, x2, y2)],
+                            "changed": any(net in plain for net in nets)})
+    ours = [marker for marker in markers if marker["changed"]]
+    (folder / "markers.json").write_text(json.dumps(ours, indent=1))
+    print(f"rule check in {len(merged)} windows around the changed nets: {len(markers)} markers, "
+          f"{len(ours)} of them on a changed net")
+    for marker in ours:
+        print(f"  {marker['type']} on {marker['layer']}: {' and '.join(marker['nets'])} at {marker['rect']}")
 
 
 def def_section(text, name):
@@ -676,7 +774,7 @@ def held(arguments):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("step", choices=["patch", "route", "splice", "held"])
+    parser.add_argument("step", choices=["patch", "route", "route-once", "check", "splice", "held"])
     parser.add_argument("folder", type=Path)
     parser.add_argument("--database", type=Path, help="patch: stepping A's final database")
     parser.add_argument("--cones", type=Path, help="patch: the changed cones from eco/changed_cones.py")
@@ -684,7 +782,8 @@ def main():
     parser.add_argument("--before", type=Path, help="held: stepping A's final DEF")
     parser.add_argument("--after", type=Path, help="held: stepping B's final DEF")
     arguments = parser.parse_args()
-    {"patch": patch, "route": route, "splice": splice, "held": held}[arguments.step](arguments)
+    {"patch": patch, "route": route, "route-once": route_once, "check": check, "splice": splice,
+     "held": held}[arguments.step](arguments)
 
 
 if __name__ == "__main__":

@@ -22,6 +22,8 @@ LAYER_ADJUSTMENTS ?= M2 0.45 M3 0.30 M4 0.25 M5 0.20 M6 0.15 M7 0.15
 # ECO on the routed database
 ECO_HOLD_MARGIN_PS ?= 10
 ECO_SETUP_MARGIN_PS ?= 5
+ECO2_HOLD_MARGIN_PS ?= 5
+ECO2_SETUP_MARGIN_PS ?= 2
 CLOCK_TRIM_PS ?= 330
 
 # finish
@@ -32,7 +34,7 @@ GDS_FILES ?= $(foreach vt,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121
 GDS_ALLOW_EMPTY ?= fakeram.*
 SIGNOFF_CONFIG ?= signoff/vfe.toml
 
-export ECO_HOLD_MARGIN_PS ECO_SETUP_MARGIN_PS CLOCK_TRIM_PS
+export ECO_HOLD_MARGIN_PS ECO_SETUP_MARGIN_PS CLOCK_TRIM_PS ECO2_HOLD_MARGIN_PS ECO2_SETUP_MARGIN_PS
 export CLOCK_WIRE_LAYER CLOCK_GATE_CELL CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER
 export CLOCK_BALANCE_WINDOW_PS CLOCK_DELAY_BUFFER CLOCK_DELAY_STEP_PS
 export SRAM_CLOCK_BUFFER SRAM_CLOCK_REACH SRAM_CLOCK_OFFSET_PS HOLD_MARGIN_PS SLEW_MARGIN_PERCENT PORT_HOLD_MARGIN_PS LAYER_ADJUSTMENTS CLOCK_MIN_ROUTING_LAYER FILL_CELLS RCX_RULES GDS_ALLOW_EMPTY
@@ -49,11 +51,12 @@ BACKEND_SCRIPTS = flow/corners.tcl flow/clock_report.tcl flow/timing_report.tcl 
 # stages after CTS read the SDC once the tree is built.
 TREE_BUILT = CLOCK_TREE_BUILT=1
 
-.PHONY: cts global_route detail_route route eco final gds image views $(BUILD)/views signoff clean-backend
+.PHONY: cts global_route detail_route route eco eco2 final gds image views $(BUILD)/views signoff clean-backend
 cts: $(BUILD)/cts/$(DESIGN).odb
 global_route: $(BUILD)/global_route/$(DESIGN).odb
 detail_route route: $(BUILD)/detail_route/$(DESIGN).odb
 eco: $(BUILD)/eco/$(DESIGN).odb
+eco2: $(BUILD)/eco2/$(DESIGN).odb
 final: $(BUILD)/final/$(DESIGN).odb
 gds: $(BUILD)/final/$(DESIGN).gds
 
@@ -82,7 +85,7 @@ $(BUILD)/detail_route/$(DESIGN).odb: $(BUILD)/stamps/detail_route | libs
 
 # the last timing misses, repaired on extracted wires and routed again
 $(BUILD)/stamps/eco: $(BUILD)/detail_route/$(DESIGN).odb FORCE
-	$(call stamp,$(BUILD)/detail_route/$(DESIGN).odb $(SDC) flow/extract.tcl flow/clock_trim.tcl flow/eco.tcl \
+	$(call stamp,$(BUILD)/detail_route/$(DESIGN).odb $(SDC) flow/extract.tcl flow/clock_trim.tcl flow/eco.tcl flow/eco_route.tcl \
 	  $(BACKEND_SCRIPTS),\
 	  $(DETAIL_ROUTE_SETTINGS) ECO_HOLD_MARGIN_PS ECO_SETUP_MARGIN_PS CLOCK_TRIM_PS RCX_RULES)
 $(BUILD)/eco/$(DESIGN).odb: $(BUILD)/stamps/eco | libs
@@ -96,13 +99,24 @@ $(BUILD)/eco/$(DESIGN).odb: $(BUILD)/stamps/eco | libs
 	$(TREE_BUILT) INPUT=$(@D)/trimmed.odb OUTPUT=$@ $(MEASURE) $(OPENROAD) \
 	  -log $(@D)/eco.log flow/eco.tcl || { rm -f $@; exit 1; }
 
+# a second round on the first round's routed wires, for what that round's rerouting moved
+$(BUILD)/stamps/eco2: $(BUILD)/eco/$(DESIGN).odb FORCE
+	$(call stamp,$(BUILD)/eco/$(DESIGN).odb $(SDC) flow/extract.tcl flow/eco2.tcl flow/eco_route.tcl $(BACKEND_SCRIPTS),\
+	  $(DETAIL_ROUTE_SETTINGS) ECO2_HOLD_MARGIN_PS ECO2_SETUP_MARGIN_PS RCX_RULES)
+$(BUILD)/eco2/$(DESIGN).odb: $(BUILD)/stamps/eco2 | libs
+	@mkdir -p $(@D); rm -f $(@D)/time.txt
+	$(TREE_BUILT) INPUT=$(BUILD)/eco/$(DESIGN).odb OUTPUT=$(@D)/routed.spef $(MEASURE) $(OPENROAD) \
+	  -log $(@D)/extract.log flow/extract.tcl
+	$(TREE_BUILT) INPUT=$(BUILD)/eco/$(DESIGN).odb OUTPUT=$@ $(MEASURE) $(OPENROAD) \
+	  -log $(@D)/eco2.log flow/eco2.tcl || { rm -f $@; exit 1; }
+
 # fill, final database, DEF and netlist, then the GDS from the DEF
 # the KLayout technology names its LEFs relative to the DEF's folder, so it is written there.
-$(BUILD)/stamps/final: $(BUILD)/eco/$(DESIGN).odb FORCE
-	$(call stamp,$(BUILD)/eco/$(DESIGN).odb $(SDC) flow/finish.tcl $(BACKEND_SCRIPTS),$(FINAL_SETTINGS))
+$(BUILD)/stamps/final: $(BUILD)/eco2/$(DESIGN).odb FORCE
+	$(call stamp,$(BUILD)/eco2/$(DESIGN).odb $(SDC) flow/finish.tcl $(BACKEND_SCRIPTS),$(FINAL_SETTINGS))
 $(BUILD)/final/$(DESIGN).odb: $(BUILD)/stamps/final | libs
 	@mkdir -p $(@D); rm -f $(@D)/time.txt $(@D)/$(DESIGN).gds
-	$(TREE_BUILT) INPUT=$(BUILD)/eco/$(DESIGN).odb OUTPUT=$@ $(MEASURE) $(OPENROAD) -log $(@D)/finish.log \
+	$(TREE_BUILT) INPUT=$(BUILD)/eco2/$(DESIGN).odb OUTPUT=$@ $(MEASURE) $(OPENROAD) -log $(@D)/finish.log \
 	  flow/finish.tcl || { rm -f $@; exit 1; }
 $(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).odb
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH) --output $(@D)/klayout.lyt \
@@ -153,5 +167,5 @@ signoff: $(BUILD)/final/$(DESIGN).gds
 	  $(MAKE) checks || status=1; $(MAKE) signoff-b || status=1; exit $$status
 
 clean-backend:
-	rm -rf $(BUILD)/cts $(BUILD)/global_route $(BUILD)/detail_route $(BUILD)/eco $(BUILD)/final $(BUILD)/views \
+	rm -rf $(BUILD)/cts $(BUILD)/global_route $(BUILD)/detail_route $(BUILD)/eco $(BUILD)/eco2 $(BUILD)/final $(BUILD)/views \
 	  $(BUILD)/stamps/cts $(BUILD)/stamps/global_route $(BUILD)/stamps/detail_route $(BUILD)/stamps/final
