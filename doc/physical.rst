@@ -394,6 +394,45 @@ only when the hash of its inputs and settings changes. The settings are in
    * - ``detail_place``
      - ``detail_place.tcl``, ``report.tcl``
      - detailed placement, timing at the slow corner with ideal clocks
+   * - ``cts``
+     - ``cts.tcl``
+     - clock gates placed, clock tree, leaf buffers placed, repair at both
+       corners
+   * - ``global_route``
+     - ``global_route.tcl``
+     - global routing, port hold repair; fails on any overflow
+   * - ``detail_route``
+     - ``detail_route.tcl``
+     - detailed routing
+   * - ``eco``
+     - ``extract.tcl``, ``clock_trim.tcl``, ``eco.tcl``, ``eco_route.tcl``
+     - extraction, clock trim in a session of its own, extraction again, then
+       slew, setup and hold repair on the extracted wires, with only new and
+       resized cells legalized and their nets routed again
+   * - ``eco2``
+     - ``extract.tcl``, ``eco2.tcl``, ``eco_route.tcl``
+     - extraction of the first round's routing, then a second repair of what
+       is under 5 ps of hold or 2 ps of setup; routed again only if a cell
+       changed
+   * - ``final``
+     - ``finish.tcl``
+     - fill, extraction, final database, DEF, netlist, SPEF, reports; the GDS
+       from the DEF
+
+``make signoff`` runs every stage, then the sign-off command, ``make checks``
+and stepping B (``eco/README.rst``).
+
+The first ECO round times the clock trim's moved gates on nets whose wires it
+has just dropped, so until those nets are routed again its view of the clock
+under them is early. On the trimmed build of the 7d650e3 layout (flow of commit
+0b214eb) that left one scan path from ``u_record_out.first_beat`` into
+``u_harris.g_slot[6]`` at -0.2 ps of hold at FF in sign-off, after the round had
+repaired it to +10 ps: its capture clock hangs on ``delaynet_13_clk``, the net
+to which the trim had moved ``u_fast.u_snapshot_gate``. The second round
+reads the routed wires of every net. On that build it found the same endpoint
+at -0.2 ps and one other under 5 ps, added two hold buffers and routed 226 nets
+again; the sign-off command then read hold +8.5 ps at FF and setup +8.8 ps at SS
+(run of commit b22002a on that build's ECO database, slack and clocks only).
 
 ``make ci-place`` builds through the ``spares`` stage and fails on an
 unconstrained endpoint, an SDC name that matches nothing, a macro outside the

@@ -86,7 +86,12 @@ Physical patch
      - ``eco/stepping_b.py`` maps each cone onto the nearest free spares,
        checks the patched netlist against B's synthesis, routes only the nets
        whose pins changed with every other net held as special wiring, and
-       splices those routes into A's layout
+       splices those routes into A's layout. The router checks no corner
+       spacing against special wiring, so after each routing a session of its
+       own reads the spliced wiring as ordinary nets and runs the router's rule
+       check (``drt::check_drc``) around the changed nets; the spots of markers
+       on a changed net are blocked in a fresh routing session, which routes
+       the changed nets again, up to eight times
    * - ``b-gds``
      - fill, database, netlist, parasitics and GDS as for A, and a comparison
        of every held net's wiring with A's
