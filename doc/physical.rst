@@ -450,7 +450,7 @@ Margins for stepping B
 Stepping B may add, move or resize no cell, so whatever it needs must be left in
 stepping A. ``make margins`` measures it on A's final database with the sign-off
 command's parasitics, the slow and the fast corner each in a session of its own.
-The figures below are from the clean build at commit 7d650e3.
+The figures below are from the clean build at commit b22002a.
 
 .. list-table::
    :header-rows: 1
@@ -460,19 +460,19 @@ The figures below are from the clean build at commit 7d650e3.
      - measured
      - needed
    * - setup slack through the eight comparators, SS
-     - 398.7 to 418.9 ps
+     - 398.5 to 418.2 ps
      - the patch's delay
    * - tie-break patch on the nearest spare ``NAND2x1`` (1.4 to 3.1 um away)
-     - 22.9 to 52.2 ps
+     - 22.9 to 52.0 ps
      - within the 60 ps reserve
    * - setup slack through the four patched comparators with the patch, SS
-     - 365.7 to 398.4 ps
+     - 369.7 to 397.7 ps
      - above 0
    * - setup slack into the reply register of ``STATUS`` bit 2, SS
-     - 356.6 ps
+     - 357.3 ps
      - the flag's read path
    * - setup slack into and out of the list's drop strobe, SS
-     - 250.4 and 635.4 ps
+     - 250.2 and 636.5 ps
      - the flag's set path
    * - hold slack from the drop strobe through two spare gates into the
        nearest spare flop, FF
@@ -486,5 +486,5 @@ The tie-break is patched at the kept least-significant term of each comparator
 (review finding B1). Synthesis keeps that term as a module of its own, so the
 chain's next stage reads the kept net and nothing else carries bit 0, which
 ``make check-compare-least`` shows on the synthesized and the final netlist.
-The south-east comparator's patch costs the most, 52.2 ps, because its spare
-is the farthest from the term's loads; it still leaves 7.8 ps of the reserve.
+The south-east comparator's patch costs the most, 52.0 ps, because its spare
+is the farthest from the term's loads; it still leaves 8.0 ps of the reserve.
