@@ -15,3 +15,19 @@ vfe,setup_slack_ns,0.014311
 vfe,synth_cells,50594
 vfe,timed_endpoints,33824
 vfe,wire_length_um,346400
+vfe_b,bench_keypoint_latency_cycles,15
+vfe_b,bench_keypoint_queued_latency_cycles,16
+vfe_b,bench_row_cycles,2048
+vfe_b,cell_area_um2,8062.59
+vfe_b,core_area_um2,45722.9
+vfe_b,die_area_um2,47701.1
+vfe_b,excepted_endpoints,4
+vfe_b,exceptions,6
+vfe_b,hold_slack_ns,0.008468
+vfe_b,max_delays_ns,0.5
+vfe_b,period_ns,0.909
+vfe_b,power_mw,109.803
+vfe_b,setup_slack_ns,0.008762
+vfe_b,synth_cells,50068
+vfe_b,timed_endpoints,33826
+vfe_b,wire_length_um,345621
