@@ -63,9 +63,10 @@ Findings on the plan
      - high
      - The eight comparators are a kept hierarchy of MSB-first chains with a named
        least-significant term; spares within 30 um; 60 ps of slack reserved.
-     - ``make margins`` on stepping A (patch 22.9 to 52.2 ps against the 60 ps
-       reserve); stepping B run: one spare ``NAND2x1`` a comparator, and B
-       equivalent to its patched RTL (``runs/2026-stepping-b.rst``)
+     - ``make margins`` on stepping A of the clean build at b22002a (patch
+       22.9 to 52.0 ps against the 60 ps reserve); that build's stepping B: one
+       spare ``NAND2x1`` a comparator, B equivalent to its patched RTL, setup
+       +8.8 ps at SS (``runs/2026-release-build.rst``)
    * - R7
      - A ready register cleared only by the synchronised reset accepts a beat or
        command in a cycle in which the logic behind it is already in reset.
@@ -159,11 +160,15 @@ scripts and documents; no netlist or database was inspected in that reading.
      - The tree stage builds leaf clusters of 20 within 40 um and places each
        clock gate at its registers before the tree is built. B holds the clock
        nets as they are in A and routes only the nets whose pins change.
-     - A's clean sign-off run; B's sign-off run and its frozen clock tree
+     - the clean build at b22002a (``runs/2026-release-build.rst``): A's
+       clock-pin slew 48.0 ps at TT and insertion 342 ps at SS; B's sign-off
+       run with its frozen clock tree, the held-wiring comparison with A's
+       DEF, and clock latency, skew and slew equal to A's
    * - B3
      - The spare check counted every cell named ``spare_*``, used or not, so
        B's remaining share and reach would be overstated.
      - medium
      - A spare counts only while its output is unconnected and its inputs are on
        its own tie net.
-     - ``make check-spares`` on A and B, and its planted used spare
+     - ``make check-spares`` on A and B of the clean build at b22002a (2.26%
+       and 2.24% free), and its planted used spare

@@ -3,7 +3,9 @@ Stepping B from the clean build at 7d650e3
 
 Stepping B was built from stepping A's final database of the clean build at
 commit 7d650e3 with ``make signoff-b`` at commit 1d797e8, whose stepping-B
-scripts are those of this record. Its patched RTL was synthesized with A's
+scripts are those of this record. Its corner-spacing markers were fixed later
+in the routing step (``2026-second-eco-and-b-rule-check.rst``), and the
+current stepping B is that of ``2026-release-build.rst``. Its patched RTL was synthesized with A's
 script, the changed cones were found against A's final netlist, and each cone
 was mapped onto the nearest free spares:
 

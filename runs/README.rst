@@ -170,3 +170,43 @@ before and after. Slack is at the slow corner in function mode, in ps.
      - 0
      - 8,062
      - 2026-closure-tree-and-grid.rst
+   * - second ECO round on the clock-trim build's ECO database
+     - b22002a
+     - GDS, sign-off slack and clocks
+     - +8.8
+     - 0
+     - +8.5 (FF)
+     - 0
+     - 0
+     -
+     - 2026-second-eco-and-b-rule-check.rst
+   * - stepping B from the 7d650e3 layout, rule-checked routing
+     - b22002a
+     - B's GDS, sign-off routing and DRC
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - 2026-second-eco-and-b-rule-check.rst
+   * - clean build of both steppings, stepping A
+     - b22002a
+     - GDS and full sign-off (SIGNOFF PASS)
+     - +8.8
+     - 0
+     - +8.5 (FF)
+     - 0
+     - 0
+     - 8,063
+     - 2026-release-build.rst
+   * - clean build of both steppings, stepping B
+     - b22002a
+     - B's GDS and full sign-off (SIGNOFF OPEN)
+     - +8.8
+     - 0
+     - +8.5 (FF)
+     -
+     - 0
+     - 8,063
+     - 2026-release-build.rst
