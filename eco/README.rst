@@ -102,6 +102,7 @@ Physical patch
    * - ``signoff-b``
      - the sign-off command with ``signoff/vfe_b.toml``, then the XOR and A's
        own checks on B's layout
+
 Tests
 -----
 
