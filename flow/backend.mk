@@ -51,7 +51,7 @@ BACKEND_SCRIPTS = flow/corners.tcl flow/clock_report.tcl flow/timing_report.tcl 
 # stages after CTS read the SDC once the tree is built.
 TREE_BUILT = CLOCK_TREE_BUILT=1
 
-.PHONY: cts global_route detail_route route eco eco2 final gds image views $(BUILD)/views signoff clean-backend
+.PHONY: cts global_route detail_route route eco eco2 final gds image views $(BUILD)/views signoff release clean-backend
 cts: $(BUILD)/cts/$(DESIGN).odb
 global_route: $(BUILD)/global_route/$(DESIGN).odb
 detail_route route: $(BUILD)/detail_route/$(DESIGN).odb
@@ -165,6 +165,16 @@ $(eval $(call views,$(BUILD)/final,$(BUILD)/views))
 signoff: $(BUILD)/final/$(DESIGN).gds
 	@status=0; signoff run -j $(THREADS) $(SIGNOFF_CONFIG) || status=1; \
 	  $(MAKE) checks || status=1; $(MAKE) signoff-b || status=1; exit $$status
+
+# release: the sign-off above, then both steppings under the release bars on that same build, each
+# in a folder of its own, then both steppings' hand-off views; every step runs even after a failure
+release:
+	@status=0; $(MAKE) --no-print-directory signoff || status=1; \
+	  signoff run --release -j $(THREADS) --out $(BUILD)/signoff/vfe_release $(SIGNOFF_CONFIG) || status=1; \
+	  signoff run --release -j $(THREADS) -D build=$(BUILD) --out $(BUILD)/signoff/vfe_b_release \
+	    $(B_SIGNOFF_CONFIG) || status=1; \
+	  $(MAKE) --no-print-directory views b-views || status=1; \
+	  if [ $$status = 0 ]; then echo 'RELEASE PASS'; else echo 'RELEASE FAIL'; fi; exit $$status
 
 clean-backend:
 	rm -rf $(BUILD)/cts $(BUILD)/global_route $(BUILD)/detail_route $(BUILD)/eco $(BUILD)/eco2 $(BUILD)/final $(BUILD)/views \

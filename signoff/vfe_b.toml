@@ -56,7 +56,66 @@ reason = "the reply's status field holds codes 0 to 4, so its upper five bits ar
 start = "$build/final/vfe.odb"
 keep = ["placement", "base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
 layers = ["V0", "M1"]
-reason = "stepping B is a metal-only respin of stepping A's final layout"
+# the nets that the respin rewires onto spares, as eco/stepping_b.py lists them in changed_nets.txt:
+# A's nets that gained a spare tap, the spares' own nets and the tie nets that lost one
+except = [
+  "_00211_",
+  "_00241_",
+  "_00627_",
+  "_01319_",
+  "_01322_",
+  "_01325_",
+  "_01329_",
+  "_01386_",
+  "_01426_",
+  "_01429_",
+  "_01433_",
+  "_01533_",
+  "_34753_",
+  "_42883_",
+  "_42955_",
+  "eco_b_0_n16",
+  "eco_b_0_n17",
+  "eco_b_0_n18",
+  "eco_b_0_n19",
+  "eco_b_0_n20",
+  "eco_b_0_n21",
+  "eco_b_0_n22",
+  "eco_b_0_n23",
+  "eco_b_0_n24",
+  "eco_b_0_n25",
+  "eco_b_5_d",
+  "eco_b_5_n10",
+  "eco_b_5_n11",
+  "eco_b_5_n12",
+  "eco_b_5_n13",
+  "eco_b_5_n9",
+  "eco_b_open_130",
+  "net2601",
+  "net2734",
+  "net4086",
+  "net7126",
+  "scan_chain_0_spare_69_flop_0",
+  "score\\[0\\]",
+  "spare_15_tied",
+  "spare_16_tied",
+  "spare_19_tied",
+  "spare_20_tied",
+  "spare_45_tied",
+  "spare_46_tied",
+  "spare_69_tied",
+  "spare_70_tied",
+  "spare_93_tied",
+  "u_command.reply_value\\[2\\]",
+  "u_suppress.current_slot\\[0\\]",
+  "u_suppress.south\\[0\\]",
+  "u_suppress.south_west\\[0\\]",
+  "u_suppress.u_compare_east.least.least_term",
+  "u_suppress.u_compare_south.least.least_term",
+  "u_suppress.u_compare_south_east.least.least_term",
+  "u_suppress.u_compare_south_west.least.least_term",
+]
+reason = "stepping B is a metal-only respin of stepping A's final layout. The nets in except are those that the respin rewires onto spare cells; each one's only changed M1 shapes are VIA12 landings inside the spare's own M1 pin, since signal routing starts at M2, and the GDS XOR (make xor) finds every layer through M1 identical"
 
 [[goal]]
 figure = "cells_added"
