@@ -5,7 +5,7 @@ A_FINAL = $(BUILD)/final
 B_SIGNOFF_CONFIG ?= signoff/vfe_b.toml
 PYTHON_EXE ?= python3
 
-.PHONY: b-source b-synth b-cones b-eco b-gds xor check-xor-bad check-spares-b check-spares-used-b-bad checks-b signoff-b
+.PHONY: b-source b-synth b-cones b-eco b-gds xor m1-changes check-xor-bad check-spares-b check-spares-used-b-bad checks-b signoff-b
 b-source: $(B_SOURCE)/design.json
 b-synth: $(B_BUILD)/synth/$(DESIGN).v
 b-cones: $(B_BUILD)/cones/cones.json
@@ -83,6 +83,13 @@ $(B_BUILD)/xor/report.txt: $(BUILD)/stamps/xor
 	$(MEASURE) $(PYTHON_EXE) tools/gds_xor.py $(A_FINAL)/$(DESIGN).gds $(B_FINAL)/$(DESIGN).gds --report $(@D)/xor.txt
 	mv $(@D)/xor.txt $@
 
+# a reading for the record: the M1-level routing (VIA12 cuts, M1 wires) of each net that B rewires,
+# against A's; the XOR above judges the M1 mask
+m1-changes: $(B_FINAL)/$(DESIGN).odb
+	python3 tools/m1_changes.py --before $(A_FINAL)/$(DESIGN).def --after $(B_FINAL)/$(DESIGN).def \
+	  --nets $(B_BUILD)/eco/changed_nets.txt >$(B_BUILD)/eco/m1_changes.txt
+	tail -1 $(B_BUILD)/eco/m1_changes.txt
+
 # the XOR must fail on B with one cell moved by a site
 check-xor-bad: EXPECTED = ^XOR FAIL .*M1
 check-xor-bad: $(A_FINAL)/$(DESIGN).gds $(B_FINAL)/$(DESIGN).gds
@@ -108,7 +115,7 @@ checks-b: $(B_FINAL)/$(DESIGN).odb
 # the sign-off command on B, then B's own checks
 signoff-b: $(B_FINAL)/$(DESIGN).gds
 	@status=0; signoff run -j $(THREADS) -D build=$(BUILD) $(B_SIGNOFF_CONFIG) || status=1; \
-	  for target in xor check-xor-bad checks-b check-spares-used-b-bad; do \
+	  for target in xor check-xor-bad m1-changes checks-b check-spares-used-b-bad; do \
 	    $(MAKE) --no-print-directory $$target || status=1; done; exit $$status
 
 # B's hand-off views, as A's

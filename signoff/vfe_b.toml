@@ -56,7 +56,7 @@ reason = "the reply's status field holds codes 0 to 4, so its upper five bits ar
 start = "$build/final/vfe.odb"
 keep = ["placement", "base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
 layers = ["V0", "M1"]
-# the nets that the respin rewires onto spares, as eco/stepping_b.py lists them in changed_nets.txt:
+# the nets that the respin rewires onto spares, as eco/stepping_b.py lists them in build/b/eco/changed_nets.txt:
 # A's nets that gained a spare tap, the spares' own nets and the tie nets that lost one
 except = [
   "_00211_",
@@ -115,7 +115,7 @@ except = [
   "u_suppress.u_compare_south_east.least.least_term",
   "u_suppress.u_compare_south_west.least.least_term",
 ]
-reason = "stepping B is a metal-only respin of stepping A's final layout. The nets in except are those that the respin rewires onto spare cells; each one's only changed M1 shapes are VIA12 landings inside the spare's own M1 pin, since signal routing starts at M2, and the GDS XOR (make xor) finds every layer through M1 identical"
+reason = "stepping B is a metal-only respin of stepping A's final layout. The nets in except are those that the respin rewires onto spare cells and routes again; signal routing starts at M2, so their changed M1-level shapes are VIA12 cuts and the router's short M1 patches at cell pins (make m1-changes lists them), and the GDS XOR (make xor) finds every layer through M1 identical to A's"
 
 [[goal]]
 figure = "cells_added"
