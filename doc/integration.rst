@@ -135,4 +135,7 @@ The masks of B differ from A's only on M2 and above. ``make xor`` compares the
 two GDS files layer by layer and writes ``build/b/xor/report.txt``, which lists
 every layer, fails if any layer at or below M1 differs, and gives the changed
 area and its bounding boxes on each metal and via layer above. An excerpt of
-that report is kept under ``runs/``.
+that report is kept under ``runs/``. The new VIA12 cuts of the rewired nets
+sit on M1 pins, so B's database differs from A's on M1-level routing elements
+of those nets although the M1 mask is the same; the sign-off command's frozen
+check lists those nets by name (``eco/README.rst``, Physical patch).

@@ -91,7 +91,9 @@ Physical patch
        own reads the spliced wiring as ordinary nets and runs the router's rule
        check (``drt::check_drc``) around the changed nets; the spots of markers
        on a changed net are blocked in a fresh routing session, which routes
-       the changed nets again, up to eight times
+       the changed nets again, up to eight times. It writes the changed nets
+       to ``build/b/eco/changed_nets.txt`` beside its patch report
+       ``patch.txt``
    * - ``b-gds``
      - fill, database, netlist, parasitics and GDS as for A, and a comparison
        of every held net's wiring with A's
@@ -99,9 +101,23 @@ Physical patch
      - ``tools/gds_xor.py`` on A's and B's GDS: nothing may differ at or below
        M1, and the changed area above is listed; the planted case moves one
        cell by a site
+   * - ``m1-changes``
+     - ``tools/m1_changes.py`` reads A's and B's final DEF and lists, for each
+       changed net, the VIA12 cuts and M1 wires added and removed, in
+       ``build/b/eco/m1_changes.txt``; it is a reading and judges nothing
    * - ``signoff-b``
-     - the sign-off command with ``signoff/vfe_b.toml``, then the XOR and A's
-       own checks on B's layout
+     - the sign-off command with ``signoff/vfe_b.toml``, then the XOR, the M1
+       reading and A's own checks on B's layout
+
+The sign-off command's frozen check holds V0 and M1 of every net and the fill
+as in A. Routing of the changed nets starts at M2, but each new connection to
+a cell pin, which is on M1, needs a VIA12 cut, and the router adds short M1
+patches of 4 nm at some of those cuts, so the check reports the changed nets on
+M1. ``signoff/vfe_b.toml`` therefore names exactly those nets in the frozen
+check's ``except`` list, one net per entry, with the reason: the 55 nets of
+``changed_nets.txt``. The command fails if a listed name matches no change or
+if any other net changes, so a rebuild that renames or adds a net fails. The
+GDS XOR is what shows that the M1 mask and every layer below it are A's.
 
 Tests
 -----
