@@ -66,7 +66,8 @@ Findings on the plan
      - ``make margins`` on stepping A of the clean build at b22002a (patch
        22.9 to 52.0 ps against the 60 ps reserve); that build's stepping B: one
        spare ``NAND2x1`` a comparator, B equivalent to its patched RTL, setup
-       +8.8 ps at SS (``runs/2026-release-build.rst``)
+       +8.8 ps at SS (``runs/2026-release-build.rst``); the same in the
+       release 1.0 build at 0cf5323 (``runs/2026-release-1.0.rst``)
    * - R7
      - A ready register cleared only by the synchronised reset accepts a beat or
        command in a cycle in which the logic behind it is already in reset.
@@ -160,15 +161,17 @@ scripts and documents; no netlist or database was inspected in that reading.
      - The tree stage builds leaf clusters of 20 within 40 um and places each
        clock gate at its registers before the tree is built. B holds the clock
        nets as they are in A and routes only the nets whose pins change.
-     - the clean build at b22002a (``runs/2026-release-build.rst``): A's
+     - the release 1.0 build at 0cf5323 (``runs/2026-release-1.0.rst``): A's
        clock-pin slew 48.0 ps at TT and insertion 342 ps at SS; B's sign-off
        run with its frozen clock tree, the held-wiring comparison with A's
-       DEF, and clock latency, skew and slew equal to A's
+       DEF (0 held nets differ, 0 of them clock nets), the own clock check's
+       insertion and skew equal to A's at every corner, the clock-pin slew
+       48.011 ps in both, and the port-register skew within 0.004 ps of A's
    * - B3
      - The spare check counted every cell named ``spare_*``, used or not, so
        B's remaining share and reach would be overstated.
      - medium
      - A spare counts only while its output is unconnected and its inputs are on
        its own tie net.
-     - ``make check-spares`` on A and B of the clean build at b22002a (2.26%
-       and 2.24% free), and its planted used spare
+     - ``make check-spares`` on A and B of the release 1.0 build at 0cf5323
+       (2.26% and 2.24% free, as at b22002a), and its planted used spare

@@ -450,7 +450,9 @@ Margins for stepping B
 Stepping B may add, move or resize no cell, so whatever it needs must be left in
 stepping A. ``make margins`` measures it on A's final database with the sign-off
 command's parasitics, the slow and the fast corner each in a session of its own.
-The figures below are from the clean build at commit b22002a.
+The figures below are from the clean build at commit b22002a; the release
+build of commit 0cf5323 has the same final DEF, byte for byte, and
+``make margins`` was not run on it.
 
 .. list-table::
    :header-rows: 1

@@ -177,6 +177,12 @@ every layer below it identical, and its planted fault shows that it fails on a
 moved cell. Every rewiring of a spare on this kit needs a new V1 cut, since the
 cells' pins are on M1.
 
+Later reading: the pending row above was not a fault of the command. The
+frozen check records a via on every layer that it spans, and the command
+provides ``frozen.except`` for such changes. The release 1.0 build at 0cf5323
+names the 55 rewired nets there and passes under the release bars
+(``2026-release-1.0.rst``); the lines above are what these runs printed.
+
 ``make views b-views`` then wrote both steppings' hand-off views (Liberty and
 SPEF at SS, TT and FF, each corner in a session of its own, SDC per mode, LEF,
 GDS and netlist) into ``build/views`` and ``build/b/views``.

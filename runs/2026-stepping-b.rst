@@ -88,7 +88,9 @@ as ordinary fixed wires, or to check corner spacing to special wiring in the
 scratch session. The frozen check counts each new ``VIA12`` on a spare's pin
 as a change on M1; that item stands in ``signoff/pending`` as a fault of the
 command, with the GDS XOR in its place. The record check wants a run with
-``--record``, which was not made.
+``--record``, which was not made. (Later reading: that row was not a fault of the
+command, which provides ``frozen.except`` for such changes; see
+``2026-release-1.0.rst``.)
 
 GDS XOR and own checks
 ----------------------

@@ -210,3 +210,23 @@ before and after. Slack is at the slow corner in function mode, in ps.
      - 0
      - 8,063
      - 2026-release-build.rst
+   * - release 1.0, stepping A
+     - 0cf5323
+     - GDS and full sign-off, also under the release bars (SIGNOFF PASS)
+     - +8.8
+     - 0
+     - +8.5 (FF)
+     - 0
+     - 0
+     - 8,063
+     - 2026-release-1.0.rst
+   * - release 1.0, stepping B
+     - 0cf5323
+     - B's GDS and full sign-off, also under the release bars (SIGNOFF PASS)
+     - +8.8
+     - 0
+     - +8.5 (FF)
+     -
+     - 0
+     - 8,063
+     - 2026-release-1.0.rst
