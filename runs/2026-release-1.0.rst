@@ -18,8 +18,8 @@ its reason), ``signoff/pending`` (emptied), the ``release`` and
 ``m1-changes`` targets and ``tools/m1_changes.py``. A's and B's final DEF files
 of the two builds are byte for byte the same (the same MD5 sum), so the
 layout pictures and the margins of b22002a, in ``doc/physical.rst``, hold for
-this build unchanged; the GDS files differ only in their time stamps, which
-were not compared.
+this build unchanged. The GDS files of the two builds have different
+checksums and were not compared with each other.
 
 Verdicts
 --------
