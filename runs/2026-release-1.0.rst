@@ -197,4 +197,5 @@ CI
 --
 
 ``.ci/run`` in a fresh clone of 0cf5323 with an empty home folder at 8
-threads: 8 steps passed, 0 failed, in 11 min 54 s.
+threads: 8 steps passed, 0 failed, in 11 min 54 s; the same at 079e912, whose
+changes after 0cf5323 are records and documents only, in 13 min 24 s.
