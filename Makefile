@@ -5,12 +5,20 @@ SHELL = /bin/bash
 
 include flow/config.mk
 
+# stepping C runs the same stages in its own build folder, with its own settings and sources
+ifeq ($(STEPPING),c)
+include stepping_c/config.mk
+endif
+
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC = constraints/vfe_func.sdc
 
 OPENROAD = openroad -no_init -no_splash -threads $(THREADS) -exit
 OPENROAD_PYTHON = openroad -python -no_splash -threads $(THREADS) -exit
 MEASURE = /usr/bin/time -f '%e s %M kB' -a -o $(@D)/time.txt
+# detailed routing, ECO rounds and sign-off runs each peak near 30 GB, so no two of them run at once
+SERIAL_LOCK ?= /tmp/vfe-routing.lock
+SERIAL = flock $(SERIAL_LOCK)
 # SWIG reports every odb rectangle that Python frees
 UNLEAK = sed '/swig\/python detected a memory leak/d'
 
@@ -27,10 +35,12 @@ export PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER SCAN_CHAINS SPARE_PITCH
 stamp = @mkdir -p $(@D); { sha256sum $(1); echo '$(foreach name,$(2),$(name)=$($(name)))'; } \
   | sha256sum >$@.next; cmp -s $@.next $@ || mv $@.next $@; rm -f $@.next
 
+FLOORPLAN_SCRIPT ?= flow/floorplan.py
+
 SYNTH_SETTINGS = DESIGN HARRIS_SIZE CLOCK_PERIOD_PS SYNTH_LIBS DFF_LIB ICG_LIB DONT_USE_CELLS ABC_SCRIPT \
   LCU_MAP ABC_DRIVER_CELL ABC_LOAD_FF TIEHI_CELL TIELO_CELL BUFFER_CELL MACRO_LIBS
 FLOORPLAN_SETTINGS = CORE_UTILIZATION CORE_ASPECT DIE_MARGIN MACRO_HALO MOUTH_DEPTH SITE TAP_CELL TAP_DISTANCE \
-  SCAN_FLOP MACRO_LEFS CELL_LEFS
+  SCAN_FLOP MACRO_LEFS CELL_LEFS $(OUTLINE_SETTINGS)
 PINS_SETTINGS = PIN_LAYER_SIDE PIN_LAYER_BOTTOM
 PDN_SETTINGS = PDN_PIN_LAYER MACRO_HALO
 PLACE_SETTINGS = PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER SETUP_MARGIN_PS SLOW_LIBS THREADS
@@ -69,10 +79,10 @@ $(BUILD)/synth/$(DESIGN).v: $(BUILD)/stamps/synth | libs
 
 # floorplan: outline, macros, rows, taps, scan flops
 $(BUILD)/stamps/floorplan: $(BUILD)/synth/$(DESIGN).v FORCE
-	$(call stamp,$(BUILD)/synth/$(DESIGN).v flow/floorplan.py flow/scan.py flow/database.py,$(FLOORPLAN_SETTINGS))
+	$(call stamp,$(BUILD)/synth/$(DESIGN).v $(FLOORPLAN_SCRIPT) flow/scan.py flow/database.py,$(FLOORPLAN_SETTINGS))
 $(BUILD)/floorplan/$(DESIGN).odb: $(BUILD)/stamps/floorplan | libs
 	@mkdir -p $(@D); rm -f $(@D)/time.txt
-	$(MEASURE) $(OPENROAD_PYTHON) flow/floorplan.py $(BUILD)/synth/$(DESIGN).v $(@D)/outline.odb \
+	$(MEASURE) $(OPENROAD_PYTHON) $(FLOORPLAN_SCRIPT) $(BUILD)/synth/$(DESIGN).v $(@D)/outline.odb \
 	  2>&1 | $(UNLEAK) | tee $(@D)/floorplan.log
 	$(MEASURE) $(OPENROAD_PYTHON) flow/scan.py replace $(@D)/outline.odb $@ 2>&1 | $(UNLEAK) | tee $(@D)/scan.log
 
@@ -119,7 +129,7 @@ $(BUILD)/detail_place/$(DESIGN).odb: $(BUILD)/stamps/detail_place | libs
 
 # feed points for the sign-off IR-drop analysis, written from the power grid
 power-sources: $(BUILD)/pdn/$(DESIGN).odb
-	$(OPENROAD_PYTHON) flow/ir_sources.py $< signoff/vfe.power.toml 2>&1 | $(UNLEAK)
+	$(OPENROAD_PYTHON) flow/ir_sources.py $< $(POWER_SOURCES) 2>&1 | $(UNLEAK)
 
 # CI: the flow through global placement, its checks and the floorplan targets
 ci-place: $(BUILD)/spares/$(DESIGN).odb | libs
@@ -147,3 +157,4 @@ FORCE:
 include flow/backend.mk
 include checks/checks.mk
 include eco/stepping_b.mk
+include stepping_c/stepping_c.mk

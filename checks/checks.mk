@@ -4,6 +4,10 @@ export CHECKS_WORK
 CHECKS = check-scan-shift check-reset check-clock-tree check-slvt check-utilization check-spares check-power-sources \
   check-compare-least
 POWER_SOURCES ?= signoff/vfe.power.toml
+# the databases that the clock-tree check reads, where they are not the build's cts and final
+CLOCK_TREE_DATABASES ?=
+# the planted fault of the utilization check: more cells than the floorplan was sized for
+UTILIZATION_FAULT ?= --grow 0.2
 
 .PHONY: checks checks-bad margins $(CHECKS) $(CHECKS:%=%-bad)
 
@@ -22,13 +26,13 @@ check-reset:
 	$(CHECK_PYTHON) checks/reset_four_state.py
 
 check-clock-tree:
-	$(CHECK_PYTHON) checks/clock_tree.py
+	$(CHECK_PYTHON) checks/clock_tree.py $(CLOCK_TREE_DATABASES)
 
 check-slvt:
 	$(CHECK_PYTHON) checks/slvt_share.py
 
 check-utilization:
-	$(CHECK_PYTHON) checks/utilization.py
+	$(CHECK_PYTHON) checks/utilization.py --target $(CORE_UTILIZATION)
 
 check-spares:
 	$(CHECK_PYTHON) checks/spare_cells.py
@@ -59,7 +63,8 @@ check-slvt-bad:
 
 check-utilization-bad: EXPECTED = ^CHECK utilization: FAIL floorplan starting
 check-utilization-bad:
-	$(call expect_failure,$(CHECK_PYTHON) checks/utilization.py --stages floorplan --grow 0.2)
+	$(call expect_failure,$(CHECK_PYTHON) checks/utilization.py --target $(CORE_UTILIZATION) --stages floorplan \
+	  $(UTILIZATION_FAULT))
 
 check-spares-bad: EXPECTED = ^CHECK spare_cells: FAIL stage .*cells over
 check-spares-bad: check-spares-used-bad
@@ -73,14 +78,14 @@ check-spares-used-bad:
 # the committed feed points must be the ones that the final grid gives
 check-power-sources:
 	@mkdir -p $(CHECKS_WORK)
-	$(OPENROAD_PYTHON) flow/ir_sources.py $(BUILD)/final/$(DESIGN).odb $(CHECKS_WORK)/vfe.power.toml 2>&1 | $(UNLEAK)
-	@if cmp -s $(CHECKS_WORK)/vfe.power.toml $(POWER_SOURCES); then echo "CHECK power_sources: PASS"; \
+	$(OPENROAD_PYTHON) flow/ir_sources.py $(BUILD)/final/$(DESIGN).odb $(CHECKS_WORK)/final.power.toml 2>&1 | $(UNLEAK)
+	@if cmp -s $(CHECKS_WORK)/final.power.toml $(POWER_SOURCES); then echo "CHECK power_sources: PASS"; \
 	  else echo "CHECK power_sources: FAIL $(POWER_SOURCES) differs from the final grid's feed points"; exit 1; fi
 
 check-power-sources-bad: EXPECTED = ^CHECK power_sources: FAIL
 check-power-sources-bad:
 	@mkdir -p $(CHECKS_WORK)
-	sed '0,/"M9", [0-9.]*,/s//"M9", 1.000,/' signoff/vfe.power.toml >$(CHECKS_WORK)/moved.power.toml
+	sed '0,/"M9", [0-9.]*,/s//"M9", 1.000,/' $(POWER_SOURCES) >$(CHECKS_WORK)/moved.power.toml
 	$(call expect_failure,$(MAKE) --no-print-directory check-power-sources POWER_SOURCES=$(CHECKS_WORK)/moved.power.toml)
 
 # The planted fault is the synthesis without the least module, in which ABC folds the term into

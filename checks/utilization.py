@@ -6,15 +6,18 @@ from pathlib import Path
 import common
 from common import Failure
 
-TARGET = 46.0
 TOLERANCE = 1.0
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--stages", default="floorplan,detail_place,final")
 parser.add_argument("--database", action="append", default=[], help="STAGE=PATH, in place of the build's")
+parser.add_argument("--target", type=float, default=0.46, help="the starting utilization that the floorplan sets")
 parser.add_argument("--grow", type=float, default=0.0,
                     help="scale the floorplan's cell area by this factor, to show that the check fails")
+parser.add_argument("--outline", help="WIDTHxHEIGHT in um: judge the floorplan as if its core had this outline, "
+                    "to show that the check fails")
 arguments = parser.parse_args()
+TARGET = 100 * arguments.target
 
 
 def inner():
@@ -52,7 +55,8 @@ def measure():
     if missing:
         raise Failure(f"no database for {', '.join(missing)} in {common.build_folder()}")
 
-    folder = common.work_folder("utilization_grown" if arguments.grow else "utilization")
+    planted = arguments.grow or arguments.outline
+    folder = common.work_folder("utilization_planted" if planted else "utilization")
     text = common.openroad_python(Path(__file__).resolve(), ["--stages", arguments.stages]
                                   + [f"--database={stage}={path}" for stage, path in paths.items()],
                                   900, folder / "openroad.log")
@@ -63,6 +67,9 @@ def measure():
         cells, starting, macros, core = map(float, found[stage])
         if stage == "floorplan":
             starting *= 1 + arguments.grow
+            if arguments.outline:
+                width, height = map(float, arguments.outline.split("x"))
+                core = width * height
             start = 100 * (starting + macros) / core
             passed = abs(start - TARGET) <= TOLERANCE
             parts.append(f"floorplan starting {start:.2f}% (target {TARGET:.0f} +- {TOLERANCE:.0f}), "

@@ -17,9 +17,11 @@ in which an expected figure is missing all count as failures.
 
 ``make checks`` runs them all and fails if any failed, and ``make check-NAME``
 runs one. ``make checks-bad`` runs every check again on a planted fault, and
-passes only when each check fails for the reason planted. Tool logs, generated
-netlists and simulations go to ``$(BUILD)/checks`` (``CHECKS_WORK`` moves them).
-OpenROAD runs with four threads.
+passes only when each check fails for the reason planted. ``make c-checks``
+and ``make c-checks-bad`` do the same for stepping C, on C's build folder and
+with C's settings. Tool logs, generated netlists and simulations go to
+``$(BUILD)/checks`` (``CHECKS_WORK`` moves them). OpenROAD runs with four
+threads.
 
 .. list-table::
    :header-rows: 1
@@ -49,8 +51,9 @@ OpenROAD runs with four threads.
      - 30% of the LVT cells swapped to SLVT (``--swap``)
    * - ``check-utilization``
      - ``floorplan``, ``detail_place`` and ``final`` databases
-     - starting utilization 46% within one point
-     - the floorplan's cell area grown by 20% (``--grow``)
+     - starting utilization within one point of ``CORE_UTILIZATION``
+     - A: the floorplan's cell area grown by 20% (``--grow``). C: C's
+       floorplan judged on A's core (``--outline``)
    * - ``check-spares``
      - the latest placed database
      - 2% of cell area, 30 um reach, 40 gates at the comparators
@@ -63,8 +66,9 @@ OpenROAD runs with four threads.
        the chain's next stage
    * - ``check-power-sources``
      - ``final/vfe.odb``
-     - ``signoff/vfe.power.toml`` equal to the feed points that
-       ``flow/ir_sources.py`` writes from the final grid
+     - ``signoff/vfe.power.toml`` (for C ``signoff/vfe_c.power.toml``) equal
+       to the feed points that ``flow/ir_sources.py`` writes from the final
+       grid
      - the first feed point moved to x = 1 um in a copy of the file
 
 The latest placed database is the last of ``spares``, ``resize``,
@@ -153,8 +157,15 @@ Utilization is standard-cell area plus macro area over core area. Taps, fill
 and decaps are not counted. The core was sized before the scan flops replaced
 the plain ones, so on the floorplan database the starting figure counts each
 ``SDFH`` at the area of the ``DFFHQN`` of the same drive and flavour. It must lie
-within one point of 46%. The figure with the scan flops, and the figures on the
-placed and final databases, are reported.
+within one point of the floorplan's own figure, ``CORE_UTILIZATION``. That is
+46% for A and B, whose core was sized for it, and 55% for C, whose outline is
+set by its area goal and gives 54.9%. The figure with the scan flops, and the
+figures on the placed and final databases, are reported.
+
+The planted fault differs by stepping. For A the floorplan's cell area is grown
+by 20%. For C the floorplan's cell and macro area is divided by the area of
+A's core, 302.4 x 151.2 um, which brings the figure close to A's 46% and far
+outside C's band.
 
 Spare cells
 -----------

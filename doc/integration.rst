@@ -1,12 +1,14 @@
 Integration notes
 =================
 
-The unit is delivered as a hardened block in two steppings. Stepping A is the
-closed design; stepping B is a metal-only respin of A's final layout in which
-only spare cells are rewired. Both have the same outline, pins, power grid,
-clock tree and cell placement, so chip integration places either one in the
-same way. This document gives what the chip needs to place and time the block.
-Figures are from the runs named in the README's table.
+The unit is delivered as a hardened block. Steppings A and B are released,
+and stepping C is in layout. Stepping A is the closed design; stepping B is a
+metal-only respin of A's final layout in which only spare cells are rewired.
+Both have the same outline, pins, power grid, clock tree and cell placement, so
+chip integration places either one in the same way. Stepping C is a new layout
+with a smaller outline (Stepping C). This document gives what the chip needs to
+place and time the block. Figures are from the runs named in the README's
+table.
 
 Views
 -----
@@ -139,3 +141,63 @@ that report is kept under ``runs/``. The new VIA12 cuts of the rewired nets
 sit on M1 pins, so B's database differs from A's on M1-level routing elements
 of those nets although the M1 mask is the same; the sign-off command's frozen
 check lists those nets by name (``eco/README.rst``, Physical patch).
+
+Stepping C
+----------
+
+Stepping C is a full-layer respin with B's function in a smaller outline. The
+tie-break and the sticky ``OVERFLOW`` flag are synthesized logic in C and behave
+as in B (Steppings). C is built from B's sources. While its own RTL patch
+stays empty, its ``ID`` reads the same value as A's and B's, and software
+cannot tell C from B. The figures below are from C floorplan trial 1, which ran C's
+flow through placement of the spare cells.
+
+The die is 280.80 x 142.56 um (40,031 um²), the core 276.48 x 138.24 um inside
+the same 2.16 um margin. The SRAMs stand along the north edge of the core, as
+in A. The pins keep A's edges and layers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 30
+
+   * - pins
+     - edge
+     - layer
+     - range
+   * - pixels, commands, replies
+     - west
+     - M4
+     - y 4.62 to 54.16 um
+   * - keypoints
+     - east
+     - M4
+     - y 4.62 to 54.01 um
+   * - ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
+     - south
+     - M5
+     - x 2.65 to 18.97 um
+
+Signals use M2 to M7, and M8 and M9 carry only power, as in A. ``VDD`` and
+``VSS`` are block pins on every M9 strap at A's width and pitch.
+
+After ``make c-signoff`` (or ``make c-gds``), ``make c-views`` writes C's views
+to ``build/c/views``. They are the same files as A's (Views), written from C's
+final layout.
+
+The IR-drop analysis of C assumes A's bump pattern laid over C's die from its
+south-west corner. That puts 18 VDD bumps and 15 VSS bumps over the block,
+against 18 of each over A, and C's feed points are listed in
+``signoff/vfe_c.power.toml``. The clock, port budgets, reset and scan are as
+in A. The insertion delay is carried by C's own Liberty views. In C floorplan
+trial 1 the scan flops were stitched into 16 chains of 482.
+
+For integration C differs from A and B as follows:
+
+* The outline is smaller: 280.80 x 142.56 um against 306.72 x 155.52 um.
+* The pins on the west and east edges are spread over a shorter logic strip,
+  so their positions differ from A's and B's. The south pins keep their
+  positions.
+* The feed points of the IR-drop figure differ, because one column of VSS
+  bumps falls outside the die.
+* The layout is new, and none of A's masks is shared. The chip must take
+  every view from C's own build.

@@ -490,3 +490,221 @@ chain's next stage reads the kept net and nothing else carries bit 0, which
 ``make check-compare-least`` shows on the synthesized and the final netlist.
 The south-east comparator's patch costs the most, 52.0 ps, because its spare
 is the farthest from the term's loads; it still leaves 8.0 ps of the reserve.
+
+Stepping C
+----------
+
+Stepping C is a new layout of stepping B's function. It is synthesized from
+A's RTL with B's patches applied, so the suppression tie-break and the sticky
+overflow flag are synthesized logic rather than rewired spares. The floorplan,
+pins, power grid, clock tree and spares follow A's, and only the outline is
+new. The figures below are from C floorplan trial 1, which ran C's flow from
+synthesis through the spare cells and the floorplan check.
+
+Core outline
+^^^^^^^^^^^^
+
+A's core was sized from the cell area at 46% utilization. C's outline is set
+instead by the die-area goal, at most 40,500 um², which is 15% under A's
+47,702 um², and the starting utilization follows from it. The core keeps the
+2:1 shape and the 2.16 um grid, so its height is a whole number of 2.16 um
+steps and its width is twice that. With the 2.16 um margin on every side, the
+largest core under the goal is 64 steps tall. The next step up, a core of
+280.80 x 140.40 um, gives a die of 41,262 um².
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - quantity
+     - value
+     - note
+   * - standard cells at synthesis (cell outlines)
+     - 6,256 um²
+     - 50,255 cells
+   * - macros
+     - 14,731 um²
+     - ten SRAMs
+   * - die-area goal
+     - 40,500 um²
+     - 15% under A
+   * - core, 2:1
+     - 276.480 x 138.240 um
+     - 38,221 um², 128 x 64 steps of 2.16 um
+   * - die
+     - 280.800 x 142.560 um
+     - 40,031 um², 2.16 um margin
+   * - starting utilization
+     - 54.9%
+     - A: 46.0%
+   * - utilization with scan flops, after placement
+     - 57.3%
+     -
+
+``flow/floorplan_c.py`` takes the core from ``CORE_WIDTH`` and ``CORE_HEIGHT``
+and stops if the width is not a multiple of 0.432 um or the height not a
+multiple of 2.16 um, the grids that A's floorplan rounds to. It prints the
+starting utilization and stores it in the database for the floorplan check.
+``CORE_UTILIZATION`` is 0.55 for C, and the floorplan and utilization checks
+hold C to it within one point. The same cells at 46% would need A's outline,
+so C is denser than A by design and no limit is eased.
+
+Macro row and keep-outs
+^^^^^^^^^^^^^^^^^^^^^^^
+
+The macro row is A's. The ten SRAMs stand flush with the north core edge in
+the same data-flow order and the same alternating orientations, and pair up
+back to back around five shared channels. They take the same 183.73 um, which
+leaves 92.75 um of the 276.48 um row for the channels. Halos, blockages and
+channel mouths are as in A.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - quantity
+     - stepping C
+     - stepping A
+   * - channel width
+     - 18.542 um, the last 18.488 um
+     - 23.7 um
+   * - line-buffer channel area, for the staging registers of two macros
+     - 1,558 um²
+     - 1,990 um²
+   * - logic strip, from the south core edge to the halos
+     - 52.24 um
+     - 65.20 um
+
+Pins
+^^^^
+
+``flow/pins.py`` is unchanged. The pins keep A's edges, layers and order, and
+those on the west and east edges are spread over C's shorter strip. The south
+pins are counted from the west core edge, so they keep A's positions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 10 26 20
+
+   * - interface
+     - edge
+     - layer
+     - range
+     - pitch
+   * - pixels, then commands, then replies (200 pins)
+     - west
+     - M4
+     - y 4.62 to 54.16 um
+     - 0.24 to 0.29 um
+   * - keypoints (131 pins)
+     - east
+     - M4
+     - y 4.62 to 54.01 um
+     - 0.34 to 0.38 um
+   * - ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out`` (35 pins)
+     - south
+     - M5
+     - x 2.65 to 18.97 um
+     - 0.48 um
+
+Power grid
+^^^^^^^^^^
+
+``flow/pdn.tcl`` is unchanged, so C has A's straps, widths and pitches on every
+layer. The bump pattern that the IR-drop analysis assumes (IR drop) is laid
+over C's die from its south-west corner, as over A's. The narrower die loses
+A's east column of VSS bumps, which leaves 18 VDD and 15 VSS bumps over the
+block. The north row of VSS pads reaches past the die edge and lands on
+shorter lengths of strap.
+``make c-power-sources`` writes C's feed points into
+``signoff/vfe_c.power.toml``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - feed points
+     - stepping C
+     - stepping A
+   * - VDD
+     - 378, from 18 bumps
+     - 378, from 18 bumps
+   * - VSS
+     - 240, from 15 bumps
+     - 324, from 18 bumps
+
+Timing and clock
+^^^^^^^^^^^^^^^^
+
+The clock tree is built with A's settings and scripts (Clocking). The plan sets
+two aims for C beyond the limits, which no check enforces.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - figure
+     - aim
+     - stepping C
+   * - worst setup slack after global placement, SS
+     -
+     - +11.3 ps, TNS 0 (C floorplan trial 1); A: -26.5 ps, TNS -2,499 ps
+   * - clock insertion delay at SS from the tree stage, without the trim
+     - 330 ps or less
+     - not measured yet
+   * - setup and hold slack before the last ECO round
+     - 10 ps or more
+     - not measured yet
+
+Scan and spares
+^^^^^^^^^^^^^^^
+
+Scan flops, chains and spare clusters are placed as in A. In C floorplan
+trial 1 the spare step placed 113 clusters (1,130 cells), 2.51% of the cell
+area at that stage, and the flops were stitched into 16 chains of 482. The
+floorplan check on the placed database passed with no target missed.
+
+Building stepping C
+^^^^^^^^^^^^^^^^^^^
+
+C's settings are in ``stepping_c/config.mk``, which the Makefile reads after
+``flow/config.mk`` when ``STEPPING`` is ``c``. It sets only what differs from
+A: the sources (``RTL_FILES`` from ``build/c/src/design.json``), the floorplan
+script, ``CORE_WIDTH``, ``CORE_HEIGHT`` and ``CORE_UTILIZATION``, the sign-off
+configuration, the feed-point file and the utilization check's planted fault.
+The sign-off configuration, ``signoff/vfe_c.toml``, reads A's limits with the
+die-area goal added and C's feed points.
+
+``make c-source`` builds C's sources in ``build/c/src``. ``eco/apply.sh`` copies
+A's sources and applies B's patches as for B, and then C's own RTL patch,
+``stepping_c/rtl.patch``, is applied if it is not empty. The patch is empty,
+and a change goes into it only with a reason from a report or a failing test.
+The copy's ``design.json`` is C's source for synthesis, the bench and
+equivalence.
+
+``make c-NAME`` runs A's target ``NAME`` in ``build/c`` with C's settings,
+through a recursive make with ``STEPPING=c BUILD=build/c``. This covers A's
+stage targets from ``synth`` to ``final`` (``place`` for detailed placement),
+and ``gds``, ``image``, ``views``,
+``checks``, ``checks-bad``, ``ci-place``, ``check-floorplan``,
+``check-floorplan-bad`` and ``power-sources``. ``make c-signoff`` builds C to
+its GDS, runs the sign-off command on ``signoff/vfe_c.toml`` and then C's own
+checks. ``make c-release`` runs ``make c-signoff``, the sign-off command under
+the release bars into a folder of its own, ``make c-checks-bad`` and
+``make c-views``, and ends with ``RELEASE PASS`` or ``RELEASE FAIL``.
+``make signoff`` and ``make release`` do not build C.
+
+Detailed routing, both ECO rounds, B's ECO routing and every sign-off run of A,
+B and C take one lock file with ``flock`` (``SERIAL_LOCK``), so no two of them
+run at once and a second one waits. Its default path is shared by every
+checkout on the machine. In the release 1.0 build A's detailed routing peaked
+at 28.3 GB and each ECO round at 29.8 GB of the machine's 47 GB (record of
+release 1.0, Stage times). An earlier clock trim was killed for memory while
+B's sign-off ran beside it (record Closure of stepping A: clock tree and power
+grid, Clock trim in the ECO stage).
+
+CI runs C's synthesis, the sign-off command's lock and design checks on
+``signoff/vfe_c.toml``, ``make c-ci-place`` with its constraint and floorplan
+checks, and the sign-off command's early checks on C's placed database. C's
+bench, coverage and mutants are B's, from the same sources, and run in CI as
+B's.

@@ -51,7 +51,7 @@ $(B_BUILD)/eco/$(DESIGN).odb: $(BUILD)/stamps/b-eco | libs
 	python3 eco/changed_cones.py --old $(@D)/patched.v --new $(B_BUILD)/synth/$(DESIGN).v --liberty $(SLOW_LIBS) \
 	  --hold scan_en=0 --ignore '^port scan_out' $$(sed 's/^/--rename /' $(@D)/renames.txt) --expect-same \
 	  | tee $(@D)/verify.txt
-	$(MEASURE) $(OPENROAD_PYTHON) eco/stepping_b.py route $(@D) 2>&1 | $(UNLEAK) | tee $(@D)/route.log
+	$(SERIAL) $(MEASURE) $(OPENROAD_PYTHON) eco/stepping_b.py route $(@D) 2>&1 | $(UNLEAK) | tee $(@D)/route.log
 	$(MEASURE) $(OPENROAD_PYTHON) eco/stepping_b.py splice $(@D) --output $@ 2>&1 | $(UNLEAK) | tee $(@D)/splice.log
 
 # fill, database, DEF, netlist and parasitics as for A, then every held net compared with A's DEF
@@ -114,7 +114,7 @@ checks-b: $(B_FINAL)/$(DESIGN).odb
 
 # the sign-off command on B, then B's own checks
 signoff-b: $(B_FINAL)/$(DESIGN).gds
-	@status=0; signoff run -j $(THREADS) -D build=$(BUILD) $(B_SIGNOFF_CONFIG) || status=1; \
+	@status=0; $(SERIAL) signoff run -j $(THREADS) -D build=$(BUILD) $(B_SIGNOFF_CONFIG) || status=1; \
 	  for target in xor check-xor-bad m1-changes checks-b check-spares-used-b-bad; do \
 	    $(MAKE) --no-print-directory $$target || status=1; done; exit $$status
 

@@ -68,19 +68,22 @@ $(BUILD)/cts/$(DESIGN).odb: $(BUILD)/stamps/cts | libs
 	INPUT=$(BUILD)/detail_place/$(DESIGN).odb OUTPUT=$@ $(MEASURE) $(OPENROAD) -log $(@D)/cts.log flow/cts.tcl \
 	  || { rm -f $@; exit 1; }
 
+# the database that global routing starts from; stepping C adds a stage of its own after the tree
+CLOCK_TREE_DATABASE ?= $(BUILD)/cts/$(DESIGN).odb
+
 # global routing fails the stage while overflow remains, so detailed routing never starts on it.
-$(BUILD)/stamps/global_route: $(BUILD)/cts/$(DESIGN).odb FORCE
-	$(call stamp,$(BUILD)/cts/$(DESIGN).odb $(SDC) flow/global_route.tcl $(BACKEND_SCRIPTS),$(GLOBAL_ROUTE_SETTINGS))
+$(BUILD)/stamps/global_route: $(CLOCK_TREE_DATABASE) FORCE
+	$(call stamp,$(CLOCK_TREE_DATABASE) $(SDC) flow/global_route.tcl $(BACKEND_SCRIPTS),$(GLOBAL_ROUTE_SETTINGS))
 $(BUILD)/global_route/$(DESIGN).odb: $(BUILD)/stamps/global_route | libs
 	@mkdir -p $(@D); rm -f $(@D)/time.txt
-	$(TREE_BUILT) INPUT=$(BUILD)/cts/$(DESIGN).odb OUTPUT=$@ $(MEASURE) $(OPENROAD) -log $(@D)/global_route.log \
+	$(TREE_BUILT) INPUT=$(CLOCK_TREE_DATABASE) OUTPUT=$@ $(MEASURE) $(OPENROAD) -log $(@D)/global_route.log \
 	  flow/global_route.tcl || { rm -f $@; exit 1; }
 
 $(BUILD)/stamps/detail_route: $(BUILD)/global_route/$(DESIGN).odb FORCE
 	$(call stamp,$(BUILD)/global_route/$(DESIGN).odb flow/detail_route.tcl $(BACKEND_SCRIPTS),$(DETAIL_ROUTE_SETTINGS))
 $(BUILD)/detail_route/$(DESIGN).odb: $(BUILD)/stamps/detail_route | libs
 	@mkdir -p $(@D); rm -f $(@D)/time.txt
-	$(TREE_BUILT) INPUT=$(BUILD)/global_route/$(DESIGN).odb OUTPUT=$@ $(MEASURE) $(OPENROAD) \
+	$(TREE_BUILT) INPUT=$(BUILD)/global_route/$(DESIGN).odb OUTPUT=$@ $(SERIAL) $(MEASURE) $(OPENROAD) \
 	  -log $(@D)/detail_route.log flow/detail_route.tcl || { rm -f $@; exit 1; }
 
 # the last timing misses, repaired on extracted wires and routed again
@@ -96,7 +99,7 @@ $(BUILD)/eco/$(DESIGN).odb: $(BUILD)/stamps/eco | libs
 	  $(MEASURE) $(OPENROAD) -log $(@D)/clock_trim.log flow/clock_trim.tcl
 	$(TREE_BUILT) INPUT=$(@D)/trimmed.odb OUTPUT=$(@D)/routed.spef $(MEASURE) $(OPENROAD) \
 	  -log $(@D)/extract_trimmed.log flow/extract.tcl
-	$(TREE_BUILT) INPUT=$(@D)/trimmed.odb OUTPUT=$@ $(MEASURE) $(OPENROAD) \
+	$(TREE_BUILT) INPUT=$(@D)/trimmed.odb OUTPUT=$@ $(SERIAL) $(MEASURE) $(OPENROAD) \
 	  -log $(@D)/eco.log flow/eco.tcl || { rm -f $@; exit 1; }
 
 # a second round on the first round's routed wires, for what that round's rerouting moved
@@ -107,7 +110,7 @@ $(BUILD)/eco2/$(DESIGN).odb: $(BUILD)/stamps/eco2 | libs
 	@mkdir -p $(@D); rm -f $(@D)/time.txt
 	$(TREE_BUILT) INPUT=$(BUILD)/eco/$(DESIGN).odb OUTPUT=$(@D)/routed.spef $(MEASURE) $(OPENROAD) \
 	  -log $(@D)/extract.log flow/extract.tcl
-	$(TREE_BUILT) INPUT=$(BUILD)/eco/$(DESIGN).odb OUTPUT=$@ $(MEASURE) $(OPENROAD) \
+	$(TREE_BUILT) INPUT=$(BUILD)/eco/$(DESIGN).odb OUTPUT=$@ $(SERIAL) $(MEASURE) $(OPENROAD) \
 	  -log $(@D)/eco2.log flow/eco2.tcl || { rm -f $@; exit 1; }
 
 # fill, final database, DEF and netlist, then the GDS from the DEF
@@ -163,15 +166,15 @@ $(eval $(call views,$(BUILD)/final,$(BUILD)/views))
 # from a clean checkout to the GDS, then sign-off and the project's own checks, for stepping A
 # and then for stepping B, which is built from A's final database
 signoff: $(BUILD)/final/$(DESIGN).gds
-	@status=0; signoff run -j $(THREADS) $(SIGNOFF_CONFIG) || status=1; \
+	@status=0; $(SERIAL) signoff run -j $(THREADS) $(SIGNOFF_CONFIG) || status=1; \
 	  $(MAKE) checks || status=1; $(MAKE) signoff-b || status=1; exit $$status
 
 # release: the sign-off above, then both steppings under the release bars on that same build, each
 # in a folder of its own, then both steppings' hand-off views; every step runs even after a failure
 release:
 	@status=0; $(MAKE) --no-print-directory signoff || status=1; \
-	  signoff run --release -j $(THREADS) --out $(BUILD)/signoff/vfe_release $(SIGNOFF_CONFIG) || status=1; \
-	  signoff run --release -j $(THREADS) -D build=$(BUILD) --out $(BUILD)/signoff/vfe_b_release \
+	  $(SERIAL) signoff run --release -j $(THREADS) --out $(BUILD)/signoff/vfe_release $(SIGNOFF_CONFIG) || status=1; \
+	  $(SERIAL) signoff run --release -j $(THREADS) -D build=$(BUILD) --out $(BUILD)/signoff/vfe_b_release \
 	    $(B_SIGNOFF_CONFIG) || status=1; \
 	  $(MAKE) --no-print-directory views b-views || status=1; \
 	  if [ $$status = 0 ]; then echo 'RELEASE PASS'; else echo 'RELEASE FAIL'; fi; exit $$status

@@ -29,6 +29,10 @@ step early signoff run signoff/vfe.toml --early "$build/spares/vfe.odb"
 step b-synth make b-synth BUILD="$build"
 step b-function signoff run signoff/vfe_b.toml -D build="$build" --only lock,design,bench,coverage,mutants
 step b-early signoff run signoff/vfe_b.toml -D build="$build" --early "$build/b/synth/vfe.v"
+step c-synth make c-synth BUILD="$build"
+step c-function signoff run signoff/vfe_c.toml -D build="$build" --only lock,design
+step c-place make c-ci-place BUILD="$build"
+step c-early signoff run signoff/vfe_c.toml -D build="$build" --early "$build/c/spares/vfe.odb"
 
 echo "failed steps: ${failures[*]:-none}"
 echo "ci: $passed passed, $failed failed"

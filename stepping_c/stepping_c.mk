@@ -1,0 +1,55 @@
+# stepping C: B's function as synthesized logic, built from synthesis in its own folder
+
+ifeq ($(STEPPING),c)
+# at the end of the tree stage: a root buffer at the clock pin and delay at early registers, then
+# the trim of late branches on estimated wires, before global routing
+.PHONY: clock_root
+clock_root: $(BUILD)/clock_root/$(DESIGN).odb
+$(BUILD)/stamps/clock_root: $(BUILD)/cts/$(DESIGN).odb FORCE
+	$(call stamp,$(BUILD)/cts/$(DESIGN).odb $(SDC) flow/clock_root_c.tcl flow/clock_trim.tcl $(BACKEND_SCRIPTS),\
+	  $(CTS_SETTINGS) CLOCK_TRIM_PS)
+$(BUILD)/clock_root/$(DESIGN).odb: $(BUILD)/stamps/clock_root | libs
+	@mkdir -p $(@D); rm -f $(@D)/time.txt
+	$(TREE_BUILT) INPUT=$(BUILD)/cts/$(DESIGN).odb OUTPUT=$(@D)/rooted.odb $(MEASURE) $(OPENROAD) \
+	  -log $(@D)/clock_root.log flow/clock_root_c.tcl
+	$(TREE_BUILT) INPUT=$(@D)/rooted.odb SPEF=$(@D)/rooted_slow.spef OUTPUT=$@ $(MEASURE) $(OPENROAD) \
+	  -log $(@D)/clock_trim.log flow/clock_trim.tcl || { rm -f $@; exit 1; }
+endif
+
+ifneq ($(STEPPING),c)
+C_BUILD = $(BUILD)/c
+C_SOURCE = $(C_BUILD)/src
+C_RTL_PATCH = stepping_c/rtl.patch
+C_MAKE = $(MAKE) --no-print-directory STEPPING=c BUILD=$(C_BUILD)
+
+C_STAGES = synth floorplan pins pdn global_place spares resize place cts clock_root global_route detail_route eco eco2 final \
+  gds image views checks checks-bad ci-place check-floorplan check-floorplan-bad power-sources
+.PHONY: c-source $(C_STAGES:%=c-%) c-signoff c-release
+
+# sources: B's copy, then C's own RTL patch, which is empty while no report asks for a change
+c-source: $(C_SOURCE)/design.json
+$(BUILD)/stamps/c-source: FORCE
+	$(call stamp,$(B_SOURCE_INPUTS) $(C_RTL_PATCH),)
+$(C_SOURCE)/design.json: $(BUILD)/stamps/c-source
+	@mkdir -p $(C_BUILD)
+	eco/apply.sh $(C_SOURCE) >$(C_BUILD)/apply.log 2>&1 || { cat $(C_BUILD)/apply.log; rm -f $@; exit 1; }
+	if [ -s $(C_RTL_PATCH) ]; then patch -d $(C_SOURCE) -p1 --fuzz=0 --batch --forward --no-backup-if-mismatch \
+	  --reject-file=- <$(C_RTL_PATCH) || { rm -f $@; exit 1; }; fi
+
+# every stage and check of A's flow, with C's settings in C's folder
+$(C_STAGES:%=c-%): c-source
+	$(C_MAKE) $(@:c-%=%)
+
+# the sign-off command on C, then C's own checks
+c-signoff: c-gds
+	@status=0; $(SERIAL) signoff run -j $(THREADS) -D build=$(BUILD) signoff/vfe_c.toml || status=1; \
+	  $(MAKE) --no-print-directory c-checks || status=1; exit $$status
+
+# release: C's sign-off, the release bars on the same build, the planted failures of C's checks and C's views
+c-release:
+	@status=0; $(MAKE) --no-print-directory c-signoff || status=1; \
+	  $(SERIAL) signoff run --release -j $(THREADS) -D build=$(BUILD) --out $(C_BUILD)/signoff/vfe_c_release \
+	    signoff/vfe_c.toml || status=1; \
+	  $(MAKE) --no-print-directory c-checks-bad c-views || status=1; \
+	  if [ $$status = 0 ]; then echo 'RELEASE PASS'; else echo 'RELEASE FAIL'; fi; exit $$status
+endif
