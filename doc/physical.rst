@@ -633,28 +633,32 @@ shorter lengths of strap.
      - 240, from 15 bumps
      - 324, from 18 bumps
 
-Timing and clock
-^^^^^^^^^^^^^^^^
+Clock
+^^^^^
 
-The clock tree is built with A's settings and scripts (Clocking). The plan sets
-two aims for C beyond the limits, which no check enforces.
+The tree is built by A's tree stage with A's settings (Clocking). C's shorter
+trunk changed two things that the tree builder does on its own, so C adds a
+stage of its own, ``clock_root``, between the tree and global routing:
 
-.. list-table::
-   :header-rows: 1
-   :widths: 50 20 30
+* The tree builder's net repair buffers the root wire at its far end only when
+  the trunk is short, which leaves the clock pin's external driver on about
+  70 um of M5. A root buffer beside the pin (``flow/clock_root_c.tcl``) takes
+  that load and moves every clock sink by the same amount.
+* A register that the tree builder hangs on a buffer above the leaves arrives
+  well ahead of the others and alone sets the skew. A register more than 45 ps
+  (one and a half balance windows) ahead of the mean gets delay buffers at its
+  clock pin, enough to bring it within 30 ps of the mean.
 
-   * - figure
-     - aim
-     - stepping C
-   * - worst setup slack after global placement, SS
-     -
-     - +11.3 ps, TNS 0 (C floorplan trial 1); A: -26.5 ps, TNS -2,499 ps
-   * - clock insertion delay at SS from the tree stage, without the trim
-     - 330 ps or less
-     - not measured yet
-   * - setup and hold slack before the last ECO round
-     - 10 ps or more
-     - not measured yet
+The stage then runs A's post-route trim (``flow/clock_trim.tcl``) on the
+estimated wires: the clock gate of every register later than 330 ps at SS
+moves one buffer up its chain. A's ECO stage still runs the same trim on
+extracted wires after detailed routing.
+
+The plan sets two aims for C beyond the limits, which no check enforces:
+insertion delay of at most 330 ps at SS from the tree stage, without the trim
+after routing, and at least 10 ps of setup and hold slack before the last ECO
+round. The figures of each step are in the record of C's floorplan trial under
+``runs/``.
 
 Scan and spares
 ^^^^^^^^^^^^^^^

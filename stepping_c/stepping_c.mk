@@ -40,16 +40,22 @@ $(C_SOURCE)/design.json: $(BUILD)/stamps/c-source
 $(C_STAGES:%=c-%): c-source
 	$(C_MAKE) $(@:c-%=%)
 
-# the sign-off command on C, then C's own checks
+# the sign-off command on C and, beside it, C's own checks, which need little memory; the command's
+# output goes to a log, whose last lines are shown at the end
+C_SIGNOFF = $(SERIAL) signoff run -j $(THREADS) -D build=$(BUILD)
 c-signoff: c-gds
-	@status=0; $(SERIAL) signoff run -j $(THREADS) -D build=$(BUILD) signoff/vfe_c.toml || status=1; \
-	  $(MAKE) --no-print-directory c-checks || status=1; exit $$status
+	@status=0; $(C_SIGNOFF) signoff/vfe_c.toml >$(C_BUILD)/signoff.log 2>&1 & signoff=$$!; \
+	  $(MAKE) --no-print-directory c-checks || status=1; wait $$signoff || status=1; \
+	  tail -n 3 $(C_BUILD)/signoff.log; exit $$status
 
-# release: C's sign-off, the release bars on the same build, the planted failures of C's checks and C's views
-c-release:
-	@status=0; $(MAKE) --no-print-directory c-signoff || status=1; \
-	  $(SERIAL) signoff run --release -j $(THREADS) -D build=$(BUILD) --out $(C_BUILD)/signoff/vfe_c_release \
-	    signoff/vfe_c.toml || status=1; \
-	  $(MAKE) --no-print-directory c-checks-bad c-views || status=1; \
+# release: C's sign-off, then the release bars on the same build; beside them C's own checks, their
+# planted failures and C's views
+c-release: c-gds
+	@status=0; { $(C_SIGNOFF) signoff/vfe_c.toml >$(C_BUILD)/signoff.log 2>&1 && \
+	  $(C_SIGNOFF) --release --out $(C_BUILD)/signoff/vfe_c_release signoff/vfe_c.toml \
+	    >$(C_BUILD)/signoff_release.log 2>&1; } & signoff=$$!; \
+	  for target in c-checks c-checks-bad c-views; do $(MAKE) --no-print-directory $$target || status=1; done; \
+	  wait $$signoff || status=1; \
+	  tail -n 3 $(C_BUILD)/signoff.log $(C_BUILD)/signoff_release.log; \
 	  if [ $$status = 0 ]; then echo 'RELEASE PASS'; else echo 'RELEASE FAIL'; fi; exit $$status
 endif
