@@ -80,20 +80,55 @@ proc eco_route {block masters reports} {
   puts "eco: [llength $touched] cells new or resized, [dict size $cleared] nets routed again"
 
   # a pin that still has no access point stops the router; its net is cleared and the
-  # router run again
+  # router run again. The error carries only the message ID (DRT-1231), so the pin is read
+  # from the stage's log, where the router names it.
   set_thread_count $::env(THREADS)
+  set handled {}
   for {set attempt 1} {1} {incr attempt} {
     if {![catch {detailed_route -output_drc $reports/drc.rpt -verbose 1} message]} {
       break
     }
-    if {$attempt >= 5 || ![regexp {Pin (\S+) does not have access point} $message -> pin]} {
+    set pin ""
+    if {![regexp {Pin (\S+) does not have access point} $message -> pin]} {
+      foreach log [glob -nocomplain $reports/*.log] {
+        set file [open $log]
+        foreach line [split [read $file] \n] {
+          if {[regexp {Pin (\S+) does not have access point} $line -> name] && $name ni $handled} {
+            set pin $name
+          }
+        }
+        close $file
+      }
+    }
+    if {$attempt >= 5 || $pin eq ""} {
       error $message
     }
-    set iterm [$block findITerm [string map {\\ {}} $pin]]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getWire] eq "NULL"} {
+    lappend handled $pin
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL"} {
+      set iterm [$block findITerm [string map {\\ {}} $pin]]
+    }
+    if {$iterm eq "NULL"} {
       error $message
     }
-    puts "eco: $pin had no access point, its net is routed again"
-    odb::dbWire_destroy [[$iterm getNet] getWire]
+    # the pin's own net may already be among those cleared, so the nets of its cell and of
+    # every cell within reach of it lose their wires
+    set box [[$iterm getInst] getBBox]
+    set count 0
+    foreach inst [$block getInsts] {
+      set near [$inst getBBox]
+      if {[$near xMax] + $reach < [$box xMin] || [$box xMax] + $reach < [$near xMin] ||
+          [$near yMax] + $reach < [$box yMin] || [$box yMax] + $reach < [$near yMin]} {
+        continue
+      }
+      foreach other [$inst getITerms] {
+        set net [$other getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          incr count
+        }
+      }
+    }
+    puts "eco: $pin had no access point, $count nets near it are routed again"
   }
 }

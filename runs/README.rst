@@ -230,3 +230,23 @@ before and after. Slack is at the slow corner in function mode, in ps.
      - 0
      - 8,063
      - 2026-release-1.0.rst
+   * - stepping C, floorplan trial 1 (A's macro row), tree builder's clock
+     - 8a65f3b, without the clock_root stage
+     - global route, repaired
+     - -10.3
+     - -34.1
+     - +14.7 (FF)
+     - 0
+     -
+     - 8,141
+     - 2026-stepping-c-floorplan.rst
+   * - stepping C, floorplan trial 1, with C's clock stage
+     - 8a65f3b
+     - global route, repaired
+     - -3.9
+     - -3.9
+     - +14.7 (FF)
+     - 0
+     -
+     - 8,157
+     - 2026-stepping-c-floorplan.rst
