@@ -18,8 +18,8 @@ in which an expected figure is missing all count as failures.
 ``make checks`` runs them all and fails if any failed, and ``make check-NAME``
 runs one. ``make checks-bad`` runs every check again on a planted fault, and
 passes only when each check fails for the reason planted. ``make c-checks``
-and ``make c-checks-bad`` do the same for stepping C, on C's build folder and
-with C's settings. Tool logs, generated netlists and simulations go to
+and ``make c-checks-bad`` do the same for stepping C, in the build folder of C
+and with its settings. Tool logs, generated netlists and simulations go to
 ``$(BUILD)/checks`` (``CHECKS_WORK`` moves them). OpenROAD runs with four
 threads.
 
@@ -52,8 +52,8 @@ threads.
    * - ``check-utilization``
      - ``floorplan``, ``detail_place`` and ``final`` databases
      - starting utilization within one point of ``CORE_UTILIZATION``
-     - A: the floorplan's cell area grown by 20% (``--grow``). C: C's
-       floorplan judged on A's core (``--outline``)
+     - for A, the cell area of the floorplan grown by 20% (``--grow``), and
+       for C, the floorplan judged on the core of A (``--outline``)
    * - ``check-spares``
      - the latest placed database
      - 2% of cell area, 30 um reach, 40 gates at the comparators
@@ -157,15 +157,15 @@ Utilization is standard-cell area plus macro area over core area. Taps, fill
 and decaps are not counted. The core was sized before the scan flops replaced
 the plain ones, so on the floorplan database the starting figure counts each
 ``SDFH`` at the area of the ``DFFHQN`` of the same drive and flavour. It must lie
-within one point of the floorplan's own figure, ``CORE_UTILIZATION``. That is
-46% for A and B, whose core was sized for it, and 55% for C, whose outline is
-set by its area goal and gives 54.9%. The figure with the scan flops, and the
-figures on the placed and final databases, are reported.
+within one point of the figure set for the floorplan, ``CORE_UTILIZATION``.
+This is 46% for A and B, whose core was sized for it, and 55% for C, whose
+outline is set by its area goal and gives 54.9%. The figure with the scan
+flops, and the figures on the placed and final databases, are reported.
 
 The planted fault differs by stepping. For A the floorplan's cell area is grown
-by 20%. For C the floorplan's cell and macro area is divided by the area of
-A's core, 302.4 x 151.2 um, which brings the figure close to A's 46% and far
-outside C's band.
+by 20%. For C, the cell and macro area of the floorplan is divided by the
+area of the core of A (302.4 x 151.2 um), which brings the figure close to the
+46% of A and far outside the band of C.
 
 Spare cells
 -----------

@@ -180,7 +180,7 @@ Review of stepping C
 --------------------
 
 A fourth set of cases was worked on stepping C by one reviewer, who read the
-requirements, the plan's section on stepping C, the proposed limits and
+requirements, the section of the plan on stepping C, the proposed limits and
 stepping A as built. Nothing was run for the review.
 
 .. list-table::
@@ -193,56 +193,58 @@ stepping A as built. Nothing was run for the review.
      - fix
      - covered by
    * - C1
-     - A's starting utilization of 46% cannot be kept under C's outline goal.
-       On the 2.16 um grid the largest 2:1 core with a die under 40,500 um² is
-       276.48 x 138.24 um, which starts at about 55 to 57.5%, so a check at
-       46 +- 1 points fails. At 46% the same cells need A's outline.
+     - The starting utilization of A (46%) cannot be kept under the outline
+       goal of C. On the 2.16 um grid, the largest 2:1 core with a die under
+       40,500 um² is 276.48 x 138.24 um, which starts at about 55 to 57.5%. A
+       check at 46 +- 1 points therefore fails. At 46%, the same cells need the
+       outline of A.
      - high
-     - C is a derivative with another outline. Its starting utilization
-       follows from the outline, and C's utilization check holds C to its own
-       floorplan figure (55%). A and B keep 46%. C is denser than A, and no
-       limit is eased.
-     - C's utilization check on its floorplan database, and its planted fault
-       (C's floorplan judged on A's 302.4 x 151.2 um core), which must fail
+     - C is a derivative with another outline, and its starting utilization
+       follows from that outline. The utilization check of C holds it to the
+       figure of its floorplan (55%). A and B keep 46%. C is denser than A, and
+       no limit is eased.
+     - the utilization check of C on its floorplan database, and its planted
+       fault (the floorplan of C judged on the 302.4 x 151.2 um core of A),
+       which must fail
    * - C2
-     - C ships B's overflow flag, so an edit for C to the reserved-bit line of
-       the interface description, or a new section at the end of the
-       specification, breaks B's document patch, which is applied with no
-       fuzz. ``eco/apply.sh`` then exits 1, and B's synthesis, B's sign-off,
-       ``make release`` and C all fail.
+     - C ships the overflow flag of B. An edit for C to the reserved-bit line
+       of the interface description, or a new section at the end of the
+       specification, therefore breaks the document patch of B, which is
+       applied with no fuzz. ``eco/apply.sh`` then exits 1, and the synthesis
+       and sign-off of B, ``make release`` and C all fail.
      - high
-     - C's documents go in sections and files that B's document patch does not
-       touch. That patch touches only the interface description and the
-       specification.
-     - CI: B's and C's synthesis (``b-synth`` and ``c-synth``), which both run
-       ``eco/apply.sh`` and show that every patch still applies
+     - The documents of C go in sections and files that the document patch of
+       B does not touch. That patch touches only the interface description and
+       the specification.
+     - the synthesis of B and C in CI (``b-synth`` and ``c-synth``), which both
+       run ``eco/apply.sh`` and show that all patches still apply
    * - C3
-     - ``design.json``, the list of test runs, was not locked. Dropping
-       ``+test=list_full``, the only run that catches faults in the overflow
-       flag, left the bench passing. A locked pending row ``*`` let A or B end
-       SIGNOFF OPEN with exit status 0.
+     - ``design.json`` (the list of test runs) was not locked. Dropping
+       ``+test=list_full``, which is the only run that catches faults in the
+       overflow flag, left the testbench passing. A locked pending row ``*``
+       let A or B end with SIGNOFF OPEN and exit status 0.
      - medium
-     - ``design.json``, ``eco/apply.sh``, ``rtl/`` and B's patches are locked
-       with the bench, the model and the cases. The locked pending list is
-       ``vfe_c:*``.
+     - ``design.json``, ``eco/apply.sh``, ``rtl/`` and the patches of B are
+       locked together with the testbench, the model and the cases. The locked
+       pending list is ``vfe_c:*``.
      - ``signoff run --only lock`` in CI (the ``function``, ``b-function`` and
        ``c-function`` steps)
    * - C4
      - Detailed routing and each ECO round peak near 30 GB, and a flow session
-       has already been killed for memory beside a sign-off run. A
-       ``make release`` or a sign-off run beside C's routing therefore fails
-       on the 47 GB machine.
+       has already been killed for lack of memory beside a sign-off run. On the
+       47 GB machine, a ``make release`` or a sign-off run beside the routing
+       of C therefore fails.
      - medium
-     - Detailed routing, both ECO rounds, B's ECO routing and every sign-off
-       run of A, B and C are serialised under one lock file.
-     - C's build record (stage times and peak memory)
+     - Detailed routing, both ECO rounds, the ECO routing of B and all sign-off
+       runs of A, B and C are serialised under one lock file.
+     - the build record of C (stage times and peak memory)
    * - C5
-     - A change to C's RTL that a report calls for had nowhere to go. In
-       ``rtl/`` it changes A's netlist, and in ``eco/rtl.patch`` it changes B's
-       spare rewiring and so B's silicon.
+     - A change to the RTL of C that a report calls for had nowhere to go. In
+       ``rtl/`` it would change the netlist of A, and in ``eco/rtl.patch`` it
+       would change the spare rewiring of B and with it the silicon of B.
      - medium
-     - C has its own RTL patch, empty at first, applied after B's patches to
-       the copy in ``build/c/src``. The copy's ``design.json`` is C's source
-       for the bench and equivalence.
-     - C's sign-off (equivalence and bench against the copy); A's and B's
-       stage stamps unchanged
+     - C has a separate RTL patch, empty at first, which is applied to the copy
+       in ``build/c/src`` after the patches of B. The ``design.json`` of the
+       copy is the source of C for the testbench and equivalence.
+     - the sign-off of C (equivalence and testbench against the copy), with the
+       stage stamps of A and B unchanged

@@ -2,13 +2,12 @@ Integration notes
 =================
 
 The unit is delivered as a hardened block. Steppings A and B are released,
-and stepping C is in layout. Stepping A is the closed design; stepping B is a
-metal-only respin of A's final layout in which only spare cells are rewired.
-Both have the same outline, pins, power grid, clock tree and cell placement, so
-chip integration places either one in the same way. Stepping C is a new layout
-with a smaller outline (Stepping C). This document gives what the chip needs to
-place and time the block. Figures are from the runs named in the README's
-table.
+and stepping C is in layout. Stepping A is the closed design. Stepping B is a
+metal-only respin of the final layout of A in which only spare cells are
+rewired. Because A and B have the same outline, pins, power grid, clock tree
+and cell placement, chip integration places either one in the same way.
+Stepping C is a new layout with a smaller outline (Stepping C). Figures are
+from the runs named in the table of the README.
 
 Views
 -----
@@ -145,16 +144,17 @@ check lists those nets by name (``eco/README.rst``, Physical patch).
 Stepping C
 ----------
 
-Stepping C is a full-layer respin with B's function in a smaller outline. The
-tie-break and the sticky ``OVERFLOW`` flag are synthesized logic in C and behave
-as in B (Steppings). C is built from B's sources. While its own RTL patch
-stays empty, its ``ID`` reads the same value as A's and B's, and software
-cannot tell C from B. The figures below are from C floorplan trial 1, which ran C's
-flow through placement of the spare cells.
+Stepping C is a full-layer respin that has the function of B in a smaller
+outline. In C, the tie-break and the sticky ``OVERFLOW`` flag are synthesized
+logic and behave as in B (Steppings). C is built from the sources of B. As
+long as the RTL patch of C stays empty, ``ID`` reads the same value in A, B
+and C, and software cannot tell C from B. The figures in this section are from
+C floorplan trial 1, which ran the flow of C through placement of the spare
+cells.
 
-The die is 280.80 x 142.56 um (40,031 um²), the core 276.48 x 138.24 um inside
-the same 2.16 um margin. The SRAMs stand along the north edge of the core, as
-in A. The pins keep A's edges and layers.
+The die measures 280.80 x 142.56 um (40,031 um²), and the core is
+276.48 x 138.24 um inside the same 2.16 um margin. The SRAMs are placed along
+the north edge of the core, as in A. The pins keep the edges and layers of A.
 
 .. list-table::
    :header-rows: 1
@@ -177,27 +177,28 @@ in A. The pins keep A's edges and layers.
      - M5
      - x 2.65 to 18.97 um
 
-Signals use M2 to M7, and M8 and M9 carry only power, as in A. ``VDD`` and
-``VSS`` are block pins on every M9 strap at A's width and pitch.
+As in A, signals use M2 to M7, and M8 and M9 carry only power. ``VDD`` and
+``VSS`` are block pins on each M9 strap, with the same width and pitch as
+in A.
 
-After ``make c-signoff`` (or ``make c-gds``), ``make c-views`` writes C's views
-to ``build/c/views``. They are the same files as A's (Views), written from C's
-final layout.
+After ``make c-signoff`` (or ``make c-gds``), ``make c-views`` writes the views
+of C to ``build/c/views``. They are the same files as for A (Views), written
+from the final layout of C.
 
-The IR-drop analysis of C assumes A's bump pattern laid over C's die from its
-south-west corner. That puts 18 VDD bumps and 15 VSS bumps over the block,
-against 18 of each over A, and C's feed points are listed in
+The IR-drop analysis of C assumes the bump pattern of A, laid over the die of
+C from its south-west corner. This places 18 VDD bumps and 15 VSS bumps over
+the block, against 18 of each over A. The feed points of C are listed in
 ``signoff/vfe_c.power.toml``. The clock, port budgets, reset and scan are as
-in A. The insertion delay is carried by C's own Liberty views. In C floorplan
-trial 1 the scan flops were stitched into 16 chains of 482.
+in A, and the insertion delay is carried by the Liberty views of C. In C
+floorplan trial 1, the scan flops were stitched into 16 chains of 482.
 
-For integration C differs from A and B as follows:
+For integration, C differs from A and B as follows:
 
-* The outline is smaller: 280.80 x 142.56 um against 306.72 x 155.52 um.
-* The pins on the west and east edges are spread over a shorter logic strip,
-  so their positions differ from A's and B's. The south pins keep their
-  positions.
+* The outline is smaller, at 280.80 x 142.56 um against 306.72 x 155.52 um.
+* The pins on the west and east edges are spread over a shorter logic strip
+  and therefore have other positions than in A and B. The south pins keep
+  their positions.
 * The feed points of the IR-drop figure differ, because one column of VSS
   bumps falls outside the die.
-* The layout is new, and none of A's masks is shared. The chip must take
-  every view from C's own build.
+* The layout is new, and no mask is shared with A. All views for the chip
+  must be taken from the build of C.

@@ -494,23 +494,24 @@ is the farthest from the term's loads; it still leaves 8.0 ps of the reserve.
 Stepping C
 ----------
 
-Stepping C is a new layout of stepping B's function. It is synthesized from
-A's RTL with B's patches applied, so the suppression tie-break and the sticky
-overflow flag are synthesized logic rather than rewired spares. The floorplan,
-pins, power grid, clock tree and spares follow A's, and only the outline is
-new. The figures below are from C floorplan trial 1, which ran C's flow from
-synthesis through the spare cells and the floorplan check.
+Stepping C is a new layout of the function of stepping B. Because it is
+synthesized from the RTL of A with the patches of B applied, the suppression
+tie-break and the sticky overflow flag are synthesized logic rather than
+rewired spares. The floorplan, pins, power grid, clock tree and spares follow
+stepping A, and only the outline is new. The figures in this section are from
+C floorplan trial 1, which ran the flow of C from synthesis through the spare
+cells and the floorplan check.
 
 Core outline
 ^^^^^^^^^^^^
 
-A's core was sized from the cell area at 46% utilization. C's outline is set
-instead by the die-area goal, at most 40,500 um², which is 15% under A's
-47,702 um², and the starting utilization follows from it. The core keeps the
-2:1 shape and the 2.16 um grid, so its height is a whole number of 2.16 um
-steps and its width is twice that. With the 2.16 um margin on every side, the
-largest core under the goal is 64 steps tall. The next step up, a core of
-280.80 x 140.40 um, gives a die of 41,262 um².
+The core of A was sized from the cell area at 46% utilization. The outline of
+C is set instead by a die-area goal of at most 40,500 um², which is 15% under
+the 47,702 um² of A, and the starting utilization follows from the outline.
+The core keeps the 2:1 shape and the 2.16 um grid. Its height is therefore a
+whole number of 2.16 um steps, and its width is twice the height. With a
+2.16 um margin on each side, the largest core under the goal is 64 steps tall.
+One step more gives a core of 280.80 x 140.40 um and a die of 41,262 um².
 
 .. list-table::
    :header-rows: 1
@@ -541,22 +542,23 @@ largest core under the goal is 64 steps tall. The next step up, a core of
      - 57.3%
      -
 
-``flow/floorplan_c.py`` takes the core from ``CORE_WIDTH`` and ``CORE_HEIGHT``
-and stops if the width is not a multiple of 0.432 um or the height not a
-multiple of 2.16 um, the grids that A's floorplan rounds to. It prints the
-starting utilization and stores it in the database for the floorplan check.
-``CORE_UTILIZATION`` is 0.55 for C, and the floorplan and utilization checks
-hold C to it within one point. The same cells at 46% would need A's outline,
-so C is denser than A by design and no limit is eased.
+The core size is read from ``CORE_WIDTH`` and ``CORE_HEIGHT`` by
+``flow/floorplan_c.py``, which stops if the width is not a multiple of
+0.432 um or the height is not a multiple of 2.16 um. These are the grids to
+which the floorplan of A rounds. The script prints the starting utilization
+and stores it in the database for the floorplan check. For C,
+``CORE_UTILIZATION`` is 0.55, and the floorplan and utilization checks hold
+the design to it within one point. The same cells at 46% would need the
+outline of A. C is therefore denser than A by design, and no limit is eased.
 
 Macro row and keep-outs
 ^^^^^^^^^^^^^^^^^^^^^^^
 
-The macro row is A's. The ten SRAMs stand flush with the north core edge in
-the same data-flow order and the same alternating orientations, and pair up
-back to back around five shared channels. They take the same 183.73 um, which
-leaves 92.75 um of the 276.48 um row for the channels. Halos, blockages and
-channel mouths are as in A.
+The macro row is the same as in A. The ten SRAMs are placed flush with the
+north core edge in the same data-flow order and with the same alternating
+orientations, and they pair up back to back around five shared channels. The
+macros take the same 183.73 um as in A, which leaves 92.75 um of the 276.48 um
+row for the channels. Halos, blockages and channel mouths are as in A.
 
 .. list-table::
    :header-rows: 1
@@ -578,9 +580,10 @@ channel mouths are as in A.
 Pins
 ^^^^
 
-``flow/pins.py`` is unchanged. The pins keep A's edges, layers and order, and
-those on the west and east edges are spread over C's shorter strip. The south
-pins are counted from the west core edge, so they keep A's positions.
+Pin placement (``flow/pins.py``) is unchanged. The pins keep the edges, layers
+and order of A, and the pins on the west and east edges are spread over the
+shorter logic strip of C. Because the south pins are counted from the west
+core edge, they keep the same positions as in A.
 
 .. list-table::
    :header-rows: 1
@@ -610,14 +613,13 @@ pins are counted from the west core edge, so they keep A's positions.
 Power grid
 ^^^^^^^^^^
 
-``flow/pdn.tcl`` is unchanged, so C has A's straps, widths and pitches on every
-layer. The bump pattern that the IR-drop analysis assumes (IR drop) is laid
-over C's die from its south-west corner, as over A's. The narrower die loses
-A's east column of VSS bumps, which leaves 18 VDD and 15 VSS bumps over the
-block. The north row of VSS pads reaches past the die edge and lands on
-shorter lengths of strap.
-``make c-power-sources`` writes C's feed points into
-``signoff/vfe_c.power.toml``.
+Because ``flow/pdn.tcl`` is unchanged, C has the same straps, widths and
+pitches as A on all layers. The bump pattern assumed by the IR-drop analysis
+(IR drop) is laid over the die of C from its south-west corner, as it is for
+A. The narrower die loses the east column of VSS bumps, which leaves 18 VDD
+and 15 VSS bumps over the block. The north row of VSS pads reaches past the
+die edge and lands on shorter lengths of strap. The feed points of C are
+written to ``signoff/vfe_c.power.toml`` by ``make c-power-sources``.
 
 .. list-table::
    :header-rows: 1
@@ -636,79 +638,83 @@ shorter lengths of strap.
 Clock
 ^^^^^
 
-The tree is built by A's tree stage with A's settings (Clocking). C's shorter
-trunk changed two things that the tree builder does on its own, so C adds a
-stage of its own, ``clock_root``, between the tree and global routing:
+The tree is built by the tree stage of A with the same settings (Clocking).
+The shorter trunk of C changes two results of the tree builder, and C
+therefore adds a stage, ``clock_root``, between the tree and global routing:
 
-* The tree builder's net repair buffers the root wire at its far end only when
-  the trunk is short, which leaves the clock pin's external driver on about
-  70 um of M5. A root buffer beside the pin (``flow/clock_root_c.tcl``) takes
-  that load and moves every clock sink by the same amount.
+* When the trunk is short, the net repair of the tree builder buffers the root
+  wire only at its far end. The external driver of the clock pin is then left
+  with about 70 um of M5. A root buffer beside the pin
+  (``flow/clock_root_c.tcl``) takes that load and moves all clock sinks by the
+  same amount.
 * A register that the tree builder hangs on a buffer above the leaves arrives
-  well ahead of the others and alone sets the skew. A register more than 45 ps
-  (one and a half balance windows) ahead of the mean gets delay buffers at its
-  clock pin, enough to bring it within 30 ps of the mean.
+  well ahead of the others and sets the skew by itself. Any register more than
+  45 ps (one and a half balance windows) ahead of the mean is given enough
+  delay buffers at its clock pin to bring it within 30 ps of the mean.
 
-The stage then runs A's post-route trim (``flow/clock_trim.tcl``) on the
-estimated wires: the clock gate of every register later than 330 ps at SS
-moves one buffer up its chain. A's ECO stage still runs the same trim on
-extracted wires after detailed routing.
+The stage then runs the post-route trim of A (``flow/clock_trim.tcl``) on the
+estimated wires. The trim moves the clock gate of each register that is later
+than 330 ps at SS one buffer up its chain. The ECO stage still runs the same
+trim on extracted wires after detailed routing, as in A.
 
-The plan sets two aims for C beyond the limits, which no check enforces:
-insertion delay of at most 330 ps at SS from the tree stage, without the trim
-after routing, and at least 10 ps of setup and hold slack before the last ECO
-round. The figures of each step are in the record of C's floorplan trial under
-``runs/``.
+Two aims for C go beyond the limits and are not enforced by any check. The
+insertion delay from the tree stage should be at most 330 ps at SS without
+the trim after routing, and the setup and hold slack should be at least 10 ps
+before the last ECO round. The figures after each step are given in the
+record of the first floorplan trial of C (record Stepping C: floorplan trial 1
+and the clock stage, Clock stage).
 
 Scan and spares
 ^^^^^^^^^^^^^^^
 
 Scan flops, chains and spare clusters are placed as in A. In C floorplan
-trial 1 the spare step placed 113 clusters (1,130 cells), 2.51% of the cell
-area at that stage, and the flops were stitched into 16 chains of 482. The
+trial 1, the spare step placed 113 clusters (1,130 cells, 2.51% of the cell
+area at that stage), and the flops were stitched into 16 chains of 482. The
 floorplan check on the placed database passed with no target missed.
 
 Building stepping C
 ^^^^^^^^^^^^^^^^^^^
 
-C's settings are in ``stepping_c/config.mk``, which the Makefile reads after
-``flow/config.mk`` when ``STEPPING`` is ``c``. It sets only what differs from
-A: the sources (``RTL_FILES`` from ``build/c/src/design.json``), the floorplan
-script, ``CORE_WIDTH``, ``CORE_HEIGHT`` and ``CORE_UTILIZATION``, the sign-off
-configuration, the feed-point file and the utilization check's planted fault.
-The sign-off configuration, ``signoff/vfe_c.toml``, reads A's limits with the
-die-area goal added and C's feed points.
+The settings of C are in ``stepping_c/config.mk``, which the Makefile reads
+after ``flow/config.mk`` when ``STEPPING`` is ``c``. The file sets only what
+differs from A: the sources (``RTL_FILES`` from ``build/c/src/design.json``),
+the floorplan script, ``CORE_WIDTH``, ``CORE_HEIGHT`` and
+``CORE_UTILIZATION``, the sign-off configuration, the feed-point file and the
+planted fault of the utilization check. The sign-off configuration
+(``signoff/vfe_c.toml``) reads the limits of A, adds the die-area goal and
+uses the feed points of C.
 
-``make c-source`` builds C's sources in ``build/c/src``. ``eco/apply.sh`` copies
-A's sources and applies B's patches as for B, and then C's own RTL patch,
-``stepping_c/rtl.patch``, is applied if it is not empty. The patch is empty,
-and a change goes into it only with a reason from a report or a failing test.
-The copy's ``design.json`` is C's source for synthesis, the bench and
-equivalence.
+``make c-source`` builds the sources of C in ``build/c/src``. As for B,
+``eco/apply.sh`` copies the sources of A and applies the patches of B. The RTL
+patch of C (``stepping_c/rtl.patch``) is then applied if it is not empty. The
+patch is empty, and a change may go into it only when a report or a failing
+test gives the reason. The ``design.json`` of the copy is the source of C for
+synthesis, the testbench and equivalence.
 
-``make c-NAME`` runs A's target ``NAME`` in ``build/c`` with C's settings,
-through a recursive make with ``STEPPING=c BUILD=build/c``. This covers A's
+``make c-NAME`` runs target ``NAME`` of A in ``build/c`` with the settings of
+C, through a recursive make with ``STEPPING=c BUILD=build/c``. This covers the
 stage targets from ``synth`` to ``final`` (``place`` for detailed placement),
-and ``gds``, ``image``, ``views``,
-``checks``, ``checks-bad``, ``ci-place``, ``check-floorplan``,
-``check-floorplan-bad`` and ``power-sources``. ``make c-signoff`` builds C to
-its GDS, runs the sign-off command on ``signoff/vfe_c.toml`` and then C's own
-checks. ``make c-release`` runs ``make c-signoff``, the sign-off command under
-the release bars into a folder of its own, ``make c-checks-bad`` and
-``make c-views``, and ends with ``RELEASE PASS`` or ``RELEASE FAIL``.
-``make signoff`` and ``make release`` do not build C.
+and ``gds``, ``image``, ``views``, ``checks``, ``checks-bad``, ``ci-place``,
+``check-floorplan``, ``check-floorplan-bad`` and ``power-sources``.
+``make c-signoff`` builds C up to its GDS and runs the sign-off command on
+``signoff/vfe_c.toml`` and the checks of C. ``make c-release`` runs
+``make c-signoff``, the sign-off command under the release bars with its
+output in a separate folder, ``make c-checks-bad`` and ``make c-views``, and it
+ends with ``RELEASE PASS`` or ``RELEASE FAIL``. ``make signoff`` and
+``make release`` do not build C.
 
-Detailed routing, both ECO rounds, B's ECO routing and every sign-off run of A,
-B and C take one lock file with ``flock`` (``SERIAL_LOCK``), so no two of them
-run at once and a second one waits. Its default path is shared by every
-checkout on the machine. In the release 1.0 build A's detailed routing peaked
-at 28.3 GB and each ECO round at 29.8 GB of the machine's 47 GB (record of
-release 1.0, Stage times). An earlier clock trim was killed for memory while
-B's sign-off ran beside it (record Closure of stepping A: clock tree and power
-grid, Clock trim in the ECO stage).
+Detailed routing, both ECO rounds, the ECO routing of B and all sign-off runs
+of A, B and C take a single lock file with ``flock`` (``SERIAL_LOCK``). No two
+of them run at once, and a second one waits for the lock. The default path of
+the lock file is shared by all checkouts on the machine. In the release 1.0
+build, detailed routing of A peaked at 28.3 GB and each ECO round at 29.8 GB,
+out of 47 GB on the machine (record of release 1.0, Stage times). An earlier
+clock trim was killed for lack of memory while the sign-off of B ran beside it
+(record Closure of stepping A: clock tree and power grid, Clock trim in the
+ECO stage).
 
-CI runs C's synthesis, the sign-off command's lock and design checks on
-``signoff/vfe_c.toml``, ``make c-ci-place`` with its constraint and floorplan
-checks, and the sign-off command's early checks on C's placed database. C's
-bench, coverage and mutants are B's, from the same sources, and run in CI as
-B's.
+For C, CI runs synthesis, the lock and design checks of the sign-off command
+on ``signoff/vfe_c.toml``, ``make c-ci-place`` with its constraint and
+floorplan checks, and the early checks of the sign-off command on the placed
+database. The testbench, coverage and mutants of C are those of B, from the
+same sources, and they run in CI as for B.

@@ -2,11 +2,12 @@ Stepping C: floorplan trial 1 and the clock stage
 =================================================
 
 Stepping C was run from synthesis through global routing at commit 8a65f3b
-(``make c-global_route``, 8 threads), with the first arrangement of the plan:
-A's macro row along the north edge in data-flow order, the macros paired back
-to back around five channels, in C's core of 276.48 x 138.24 um. The figures
-are compared with stepping A's release 1.0 build at 0cf5323 at the same
-stages. Timing is at SS in function mode, in ps.
+(``make c-global_route``, 8 threads) with the first candidate arrangement. In
+that arrangement the macro row of A runs along the north edge in data-flow
+order, and the macros are paired back to back around five channels, in the
+276.48 x 138.24 um core of C. The figures are compared with the release 1.0
+build of stepping A at 0cf5323 at the same stages. Timing is at SS in function
+mode and given in ps.
 
 Outline
 -------
@@ -18,10 +19,10 @@ Outline
     channel u_keypoint_list.u_info_memory.u_macro | u_keypoint_list.u_descriptor_memory.u_macro: 18.488 um
 
 ``make c-ci-place`` then passed its constraint check and the floorplan check
-(``PASS: 0 floorplan targets missed``; 16 chains of 482 flops, 1,130 spare
-cells, 2.51% of cell area), and the sign-off command's early run on the placed
-database gave ``SIGNOFF PARTIAL``, with lock, placement, exceptions,
-constrained and sdc passed.
+(``PASS: 0 floorplan targets missed``), with 16 chains of 482 flops and 1,130
+spare cells at 2.51% of cell area. The early run of the sign-off command on
+the placed database gave ``SIGNOFF PARTIAL``, with lock, placement,
+exceptions, constrained and sdc passed.
 
 Stage by stage
 --------------
@@ -62,42 +63,44 @@ Stage by stage
 
 The picture ``stepping-c-floorplan-1.png`` (``flow/layout_image.py`` on the
 global-route database) shows the logic strip filled from about x = 90 um to
-the east edge: window and descriptor under LB3 to LB6, FAST below them, Harris
-under the score buffer and the list, the list and record output at the east
-end, and pixel input and command decode at the west end. The west channels
-hold only their staging registers. No arrangement other than this first one
-was run, because it routed without overflow and its slack at every stage up to
-global routing was close to or better than A's.
+the east edge. The window and descriptor lie under LB3 to LB6 with FAST below
+them, Harris lies under the score buffer and the list, the list and record
+output are at the east end, and pixel input and command decode are at the west
+end. The west channels hold only their staging registers. No other
+arrangement was run, because this one routed without overflow and its slack
+up to global routing was close to or better than that of A at each stage.
 
 Clock stage
 -----------
 
-The tree builder's first tree (``make c-cts``, placement parasitics) gave::
+The first tree from the tree builder (``make c-cts``, placement parasitics)
+gave::
 
     slow registers 7712 insertion_ps 359.4 skew_ps 79.2 mean_ps 331.9 earliest_ps 280.2
 
-against A's 345.9 ps and 65.2 ps. Two causes were read from the clock paths:
+against 345.9 ps and 65.2 ps for A. The clock paths showed two causes:
 
-* The tree builder's net repair left one buffer on the root wire, at
-  (71.4, 33.6) um, so the clock pin's driving cell (the SDC's ``BUFx4``)
-  charged that wire alone: ``clk (in)`` took 52.1 ps with 19.9 fF and an
-  86.8 ps slew, where A's repair had put a buffer beside the pin
-  (9.0 ps, 3.9 fF). C's trunk is shorter, and the repair placed fewer buffers.
-* One register, ``u_fast.snapshot_position[53]``, sits in the channel beside
+* The net repair of the tree builder left one buffer on the root wire, at
+  (71.4, 33.6) um. The driving cell of the clock pin (``BUFx4`` in the SDC)
+  therefore charged that wire alone, and ``clk (in)`` took 52.1 ps with
+  19.9 fF and an 86.8 ps slew. In A, the repair had put a buffer beside the
+  pin (9.0 ps, 3.9 fF). The trunk of C is shorter, and the repair placed fewer
+  buffers.
+* One register (``u_fast.snapshot_position[53]``) sits in the channel beside
   the score buffer, 50 um from the rest of its gated branch, and hangs on a
-  buffer one level above the leaves: it arrived at 280.2 ps, 26 ps before any
-  other register, and alone set the skew.
+  buffer one level above the leaves. It arrived at 280.2 ps, 26 ps before any
+  other register, and set the skew by itself.
 
-The latest registers were those of the window's column gates (359.4 ps), each
-behind four of the tree builder's delay buffers.
+The latest registers were those of the column gates of the window (359.4 ps),
+each behind four delay buffers from the tree builder.
 
-C's flow adds a stage between the tree and global routing
-(``flow/clock_root_c.tcl``, then ``flow/clock_trim.tcl`` on estimated wires;
-target ``clock_root``). It places a root buffer beside the clock pin, gives each
-register that arrives more than 45 ps ahead of the mean enough delay buffers to
-come within 30 ps of it, and then moves the clock gate of every register later
-than 330 ps one buffer up its chain, as the ECO stage of A does on extracted
-wires. Flow measure after each step, SS:
+The flow of C adds a stage, target ``clock_root``, between the tree and global
+routing. It runs ``flow/clock_root_c.tcl`` and then ``flow/clock_trim.tcl`` on
+estimated wires. The stage places a root buffer beside the clock pin and gives
+each register that arrives more than 45 ps ahead of the mean enough delay
+buffers to come within 30 ps of it. It then moves the clock gate of each
+register later than 330 ps one buffer up its chain, as the ECO stage of A does
+on extracted wires. The flow measure at SS after each step was as follows:
 
 .. list-table::
    :header-rows: 1
@@ -123,19 +126,19 @@ wires. Flow measure after each step, SS:
      -
      -
 
-The project's clock-tree check on that database (``checks/clock_tree.py
+The clock-tree check of the project on that database (``checks/clock_tree.py
 --database cts=build/c/clock_root/vfe.odb``) read 337 / 66 ps at SS,
-264 / 52 at TT and 228 / 47 at FF, in both modes. The check counts the clock
-port's driving cell, which the flow's measure leaves out. The plan's aim of
-330 ps at SS from the tree stage is met by the flow's measure and missed by
-7 ps by the project's check.
+264 / 52 at TT and 228 / 47 at FF, in both modes. The check counts the driving
+cell of the clock port, which the flow measure leaves out. The aim of 330 ps
+at SS from the tree stage is met by the flow measure and missed by 7 ps by the
+project check.
 
-Global routing from that database gave the figures in the table above. The
-first global route, from the tree builder's database without the new stage,
-gave -10.3 / -34.1 after repair; the root buffer and the trim took it to
--3.9 / -3.9.
+Global routing from that database gave the figures in the stage table above.
+The first global route, from the database of the tree builder without the new
+stage, gave -10.3 / -34.1 after repair. The root buffer and the trim took it
+to -3.9 / -3.9.
 
-Not run here: the other arrangements of the plan (paired macros with narrower
-channels, the list macros at the south-east), because the first one met the
-judgement points; detailed routing and sign-off, which follow in C's build
-record.
+The other candidate arrangements (paired macros with narrower channels, and
+the list macros at the south-east) were not run, because the first one met
+the selection criteria. Detailed routing and sign-off were not run here and
+follow in the build record of C.

@@ -1,8 +1,5 @@
-# stepping C: B's function as synthesized logic, built from synthesis in its own folder
-
 ifeq ($(STEPPING),c)
-# at the end of the tree stage: a root buffer at the clock pin and delay at early registers, then
-# the trim of late branches on estimated wires, before global routing
+# clock root and trim
 .PHONY: clock_root
 clock_root: $(BUILD)/clock_root/$(DESIGN).odb
 $(BUILD)/stamps/clock_root: $(BUILD)/cts/$(DESIGN).odb FORCE
@@ -26,7 +23,7 @@ C_STAGES = synth floorplan pins pdn global_place spares resize place cts clock_r
   gds image views checks checks-bad ci-place check-floorplan check-floorplan-bad power-sources
 .PHONY: c-source $(C_STAGES:%=c-%) c-signoff c-release
 
-# sources: B's copy, then C's own RTL patch, which is empty while no report asks for a change
+# sources with the patches of B, then the RTL patch of C
 c-source: $(C_SOURCE)/design.json
 $(BUILD)/stamps/c-source: FORCE
 	$(call stamp,$(B_SOURCE_INPUTS) $(C_RTL_PATCH),)
@@ -36,20 +33,18 @@ $(C_SOURCE)/design.json: $(BUILD)/stamps/c-source
 	if [ -s $(C_RTL_PATCH) ]; then patch -d $(C_SOURCE) -p1 --fuzz=0 --batch --forward --no-backup-if-mismatch \
 	  --reject-file=- <$(C_RTL_PATCH) || { rm -f $@; exit 1; }; fi
 
-# every stage and check of A's flow, with C's settings in C's folder
+# stages and checks with the settings of C
 $(C_STAGES:%=c-%): c-source
 	$(C_MAKE) $(@:c-%=%)
 
-# the sign-off command on C and, beside it, C's own checks, which need little memory; the command's
-# output goes to a log, whose last lines are shown at the end
+# the checks need little memory and can run beside the sign-off command
 C_SIGNOFF = $(SERIAL) signoff run -j $(THREADS) -D build=$(BUILD)
 c-signoff: c-gds
 	@status=0; $(C_SIGNOFF) signoff/vfe_c.toml >$(C_BUILD)/signoff.log 2>&1 & signoff=$$!; \
 	  $(MAKE) --no-print-directory c-checks || status=1; wait $$signoff || status=1; \
 	  tail -n 3 $(C_BUILD)/signoff.log; exit $$status
 
-# release: C's sign-off, then the release bars on the same build; beside them C's own checks, their
-# planted failures and C's views
+# release, with checks and views alongside
 c-release: c-gds
 	@status=0; { $(C_SIGNOFF) signoff/vfe_c.toml >$(C_BUILD)/signoff.log 2>&1 && \
 	  $(C_SIGNOFF) --release --out $(C_BUILD)/signoff/vfe_c_release signoff/vfe_c.toml \
