@@ -80,24 +80,21 @@ proc eco_route {block masters reports} {
   puts "eco: [llength $touched] cells new or resized, [dict size $cleared] nets routed again"
 
   # a pin that still has no access point stops the router; its net is cleared and the
-  # router run again. The error carries only the message ID (DRT-1231), so the pin is read
-  # from the stage's log, where the router names it.
+  # router run again. The error carries only the message ID (DRT-1231), so the router's
+  # messages are copied into a string, where it names the pin.
   set_thread_count $::env(THREADS)
   set handled {}
   for {set attempt 1} {1} {incr attempt} {
-    if {![catch {detailed_route -output_drc $reports/drc.rpt -verbose 1} message]} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $reports/drc.rpt -verbose 1} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
       break
     }
     set pin ""
-    if {![regexp {Pin (\S+) does not have access point} $message -> pin]} {
-      foreach log [glob -nocomplain $reports/*.log] {
-        set file [open $log]
-        foreach line [split [read $file] \n] {
-          if {[regexp {Pin (\S+) does not have access point} $line -> name] && $name ni $handled} {
-            set pin $name
-          }
-        }
-        close $file
+    foreach line [split $output \n] {
+      if {[regexp {Pin (\S+) does not have access point} $line -> name] && $name ni $handled} {
+        set pin $name
       }
     }
     if {$attempt >= 5 || $pin eq ""} {
