@@ -205,7 +205,9 @@ stepping A as built. Nothing was run for the review.
        no limit is eased.
      - the utilization check of C on its floorplan database, and its planted
        fault (the floorplan of C judged on the 302.4 x 151.2 um core of A),
-       which must fail
+       which must fail. On the first build of C the check read 54.91% and
+       passed, and the planted fault read 45.90% and failed (record Stepping
+       C: routing, ECO rounds and sign-off)
    * - C2
      - C ships the overflow flag of B. An edit for C to the reserved-bit line
        of the interface description, or a new section at the end of the
@@ -217,7 +219,8 @@ stepping A as built. Nothing was run for the review.
        B does not touch. That patch touches only the interface description and
        the specification.
      - the synthesis of B and C in CI (``b-synth`` and ``c-synth``), which both
-       run ``eco/apply.sh`` and show that all patches still apply
+       run ``eco/apply.sh`` and show that all patches still apply; both
+       passed in a CI run from a fresh clone at ca0d295
    * - C3
      - ``design.json`` (the list of test runs) was not locked. Dropping
        ``+test=list_full``, which is the only run that catches faults in the
@@ -228,7 +231,7 @@ stepping A as built. Nothing was run for the review.
        locked together with the testbench, the model and the cases. The locked
        pending list is ``vfe_c:*``.
      - ``signoff run --only lock`` in CI (the ``function``, ``b-function`` and
-       ``c-function`` steps)
+       ``c-function`` steps), passed at ca0d295
    * - C4
      - Detailed routing and each ECO round peak near 30 GB, and a flow session
        has already been killed for lack of memory beside a sign-off run. On the
@@ -237,7 +240,8 @@ stepping A as built. Nothing was run for the review.
      - medium
      - Detailed routing, both ECO rounds, the ECO routing of B and all sign-off
        runs of A, B and C are serialised under one lock file.
-     - the build record of C (stage times and peak memory)
+     - the build record of C (stage times and peak memory); the detailed
+       route of C peaked at 24.9 GB
    * - C5
      - A change to the RTL of C that a report calls for had nowhere to go. In
        ``rtl/`` it would change the netlist of A, and in ``eco/rtl.patch`` it
@@ -246,5 +250,7 @@ stepping A as built. Nothing was run for the review.
      - C has a separate RTL patch, empty at first, which is applied to the copy
        in ``build/c/src`` after the patches of B. The ``design.json`` of the
        copy is the source of C for the testbench and equivalence.
-     - the sign-off of C (equivalence and testbench against the copy), with the
-       stage stamps of A and B unchanged
+     - the sign-off of C (equivalence and testbench against the copy), not
+       run yet; the stage stamps of A and B were unchanged at fe70cc6 (B's
+       synthesis of the new copy was byte for byte the old one), and a later
+       fix of ``flow/eco_route.tcl`` changed the stamps of A's ECO stages

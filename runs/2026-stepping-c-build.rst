@@ -1,0 +1,76 @@
+Stepping C: routing, ECO rounds and sign-off
+============================================
+
+Stepping C was built from its global-route database (record Stepping C:
+floorplan trial 1 and the clock stage) through detailed routing, both ECO
+rounds, the final database and the GDS (``make c-final c-gds``, 8 threads),
+in the development build folder, then judged by the sign-off command
+(``signoff run signoff/vfe_c.toml --record``) and by C's own checks
+(``make c-checks c-checks-bad``). The stages up to detailed routing ran with the flow files of commit 8a65f3b, and the ECO stage with those of f0ed802.
+This is not the release run, which must start from a fresh clone with an
+empty build folder.
+
+ECO routing stopped on a pin without an access point
+----------------------------------------------------
+
+The first ECO round repaired the routed database on extracted wires (setup
++5.0 ps, hold -9.2 ps at its start, 210 hold endpoints, 27 hold buffers) and
+routed 15,007 nets again around 231 new or resized cells. Its detailed route
+stopped 31 minutes into the stage::
+
+    [ERROR DRT-1231] Pin u_window.window\[1698\]$_DFF_P_/SI does not have access point
+    Error: eco.tcl, 46 DRT-1231
+
+``flow/eco_route.tcl`` already meant to clear the net of such a pin and route
+again, but it looked for the pin's name in the error result, which holds only
+the message ID, so the first such pin ended the stage. Stepping A's builds
+never took that branch. A second try read the name from the stage's log, which
+is not yet written when the error returns, and stopped in the same place. The
+third version copies the router's messages into a string
+(``utl::teeStringBegin``), takes the pin's name from there and clears the nets
+of its cell and of every cell within 2 um, because the pin's own net may
+already be among those cleared. On this database it printed::
+
+    eco: u_window.window\[1698\]$_DFF_P_/SI had no access point, 124 nets near it are routed again
+
+and the router ran again from its first pass. ``flow/eco_route.tcl`` is an
+input of A's ECO stages, so A's and B's final DEF files are no longer shown
+unchanged by the stage stamps, and a clean ``make release`` must show them
+byte for byte as in release 1.0 (README, Release 1.1).
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - result
+     - wall time, peak memory
+   * - detailed route
+     - 0 markers; 331,042 um of wire (A: 345,142 um at that stage)
+     - 2,358 s, 24.9 GB
+   * - first ECO round, first and second try
+     - stopped on DRT-1231 (above)
+     - 1,792 s, 25.8 GB (first try)
+
+Own checks on the routed database
+---------------------------------
+
+The checks that need no final database were run on the detailed-route
+database (``CHECKS_WORK=build/c/partial_checks``)::
+
+    CHECK utilization: PASS floorplan starting 54.91% (target 55 +- 1), with scan flops 56.34%, detail_place 56.92%, core 38221 um2, macros 14731 um2
+    CHECK utilization: FAIL floorplan starting 45.90% (target 55 +- 1), with scan flops 47.09%, core 45723 um2, macros 14731 um2   (--outline 302.4x151.2, the planted fault)
+    CHECK slvt_share: PASS stage detail_route, SLVT 2.88% of 59813 cells (limit 28%), 2.94% without the 1130 spares
+    CHECK spare_cells: PASS stage detail_route, free spares 2.20% of cell area (at least 2%), ..., 56 spare gates within 30 um of the comparators (at least 40); farthest logic cell from a spare gate (at most 30 um): strip 9.7 um, channel0 15.5 um, ..., macro_row 26.9 um
+    CHECK scan_shift: PASS stage detail_route, 7712 scan flops, chain lengths 0:482 ... 15:482; longest 482, shortest 482
+    CHECK reset_four_state: PASS synth: 0 unknown outputs, 4 beats, 1 command, reply 01a5000056464501
+    CHECK compare_least: PASS synth: bit 0 only through least_term in all 8 comparators
+
+Not run yet
+-----------
+
+The second ECO round, the final database, the GDS, the sign-off command, the
+clock-tree check, the power-source check and the four-state reset on the final
+netlist, and the planted faults of the other checks.
