@@ -2,10 +2,10 @@ source flow/corners.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# buffer at the clock pin
-# the tree builder's net repair buffers the root wire at its far end only, so the pin's
-# external driver charges some 70 um of trunk and adds about 40 ps at SS. One root buffer
-# beside the pin moves every clock sink by the same amount and leaves the skew as it was.
+# root buffer at the clock pin
+# net repair buffers the root wire only at its far end, which leaves the external driver
+# with some 70 um of trunk and about 40 ps at SS. a buffer beside the pin moves all clock
+# sinks by the same amount and leaves the skew as it was
 set port_net [[$block findBTerm clk] getNet]
 set loads {}
 foreach iterm [$port_net getITerms] {
@@ -29,10 +29,10 @@ detailed_placement
 estimate_parasitics -placement
 set_propagated_clock [all_clocks]
 
-# early registers
-# a register that the tree builder hung on a buffer above the leaves arrives well ahead of the
-# rest and alone sets the skew. Each register further than twice the balance window ahead of
-# the mean gets delay buffers at its clock pin, enough to bring it within the window.
+# delay early registers
+# a register hung on a buffer above the leaves arrives well ahead of the rest and sets the
+# skew by itself. registers more than 1.5 balance windows ahead of the mean get delay buffers
+# at the clock pin until they are within one window
 suppress_message RSZ 69
 lassign [::clock_arrival::measure clk] name latencies means
 set mean [expr {[dict get $means slow] * 1e12}]
@@ -59,8 +59,8 @@ puts "early registers delayed: $delayed"
 detailed_placement
 check_placement -verbose
 
-# the estimated wires go to the trim that follows, which reads parasitics from SPEF; both
-# corners share the wire RC here, so the slow corner's file serves the trim
+# estimated wires for the trim
+# the trim reads SPEF, and the slow corner file serves it because both corners share the wire RC here
 estimate_parasitics -placement -spef_file [file rootname $::env(OUTPUT)].spef
 write_db $::env(OUTPUT)
 

@@ -15,7 +15,7 @@ site = next(site for lib in block.getDataBase().getLibs() for site in lib.getSit
 row_height = site.getHeight()
 site_width = site.getWidth()
 
-# outline as set, on the grid that puts the macro row's pins on M4 tracks and the trunk on M5 tracks
+# core outline, on a grid that keeps macro pins on M4 tracks and the trunk on M5 tracks
 vertical_step = math.lcm(row_height, technology.findLayer("M4").getPitchY())
 horizontal_step = math.lcm(site_width, technology.findLayer("M5").getPitchX())
 width = int(round(setting("CORE_WIDTH", float) * dbu))
@@ -55,9 +55,9 @@ row = line_buffer + score_buffer + keypoint_list
 if len(line_buffer) != 7 or len(score_buffer) != 1 or len(keypoint_list) != 2 or len(row) != len(macros):
     sys.exit(f"unexpected macros: {sorted(inst.getName() for inst in macros)}")
 
-# macro row in data-flow order, west to east, along the north edge
-# Every macro has its pins on its west edge. Even positions are mirrored so that their pins face east:
-# the end macros then show their pin-less edges to the core edges, and the others pair up back to back.
+# macro row along the north edge
+# the macro pins are on the west edge. mirroring the even positions turns the bare edges of the
+# end macros toward the core edges and pairs the others back to back
 channels = len(row) // 2
 free = width - sum(inst.getMaster().getWidth() for inst in row)
 channel = snap_down(free // channels, site_width)
@@ -84,7 +84,7 @@ for inst in row:
                           min(box.xMax() + halo, core[2]), box.yMax())
 
 # channel mouths
-# soft blockages keep ordinary logic out of each channel's mouth, where its wires enter the logic strip
+# soft blockages keep ordinary logic out of the mouths, where channel wires enter the logic strip
 mouth = int(setting("MOUTH_DEPTH", float) * dbu)
 row_bottom = core[3] - max(inst.getMaster().getHeight() for inst in macros)
 for west, east in zip(row[0::2], row[1::2]):

@@ -33,10 +33,24 @@ already be among those cleared. On this database it printed::
 
     eco: u_window.window\[1698\]$_DFF_P_/SI had no access point, 124 nets near it are routed again
 
-and the router ran again from its first pass. ``flow/eco_route.tcl`` is an
-input of A's ECO stages, so A's and B's final DEF files are no longer shown
-unchanged by the stage stamps, and a clean ``make release`` must show them
-byte for byte as in release 1.0 (README, Release 1.1).
+and the router ran again from its first pass. That second route ran its 64
+passes and ended with 385 markers (``build/c/eco/drc.rpt``)::
+
+    134 Recheck, 97 Metal Spacing, 84 Lef58EolKeepOut, 44 Short,
+    19 Lef58SpacingEndOfLine, 7 Lef58CutSpacingTable
+
+They are spread over the logic strip, most of them between x = 120 and 200 um
+below y = 60 um, and not around the pin that stopped the first route. The
+number equals the one that the first route had reached when it stopped
+(``Completing 30% with 385 violations``), so the second call of the router in
+the same session most likely resumed from the first call's state instead of
+routing the cleared nets afresh. This was not confirmed. The next step is to
+write the database when the router stops and route again in a new session,
+which the release build of A never needed.
+
+``flow/eco_route.tcl`` is an input of A's ECO stages, so A's and B's final DEF
+files are no longer shown unchanged by the stage stamps, and a clean
+``make release`` must show them byte for byte as in release 1.0 (README).
 
 Stages
 ------
@@ -53,6 +67,13 @@ Stages
    * - first ECO round, first and second try
      - stopped on DRT-1231 (above)
      - 1,792 s, 25.8 GB (first try)
+   * - first ECO round, third try
+     - 385 markers; 27 hold buffers
+     - 4,630 s, 25.7 GB
+   * - second ECO round, its extracted start
+     - setup -14.2 ps, hold -0.4 ps, TNS -14.6 ps at its start, on the wires of
+       the round above
+     - stopped by the end of the session (see below)
 
 Own checks on the routed database
 ---------------------------------
@@ -68,9 +89,18 @@ database (``CHECKS_WORK=build/c/partial_checks``)::
     CHECK reset_four_state: PASS synth: 0 unknown outputs, 4 beats, 1 command, reply 01a5000056464501
     CHECK compare_least: PASS synth: bit 0 only through least_term in all 8 comparators
 
-Not run yet
------------
+Against the plan's aim of 10 ps of setup and hold slack before the last ECO
+round, C stood at -14.2 ps of setup and -0.4 ps of hold, measured on wires
+that still carry 385 markers. The aim of 330 ps of insertion from the tree
+stage alone is met by the flow's measure (329.3 ps) and missed by the project's
+check (337 ps), and the ECO stage's trim on extracted wires moved 11 clock
+gates, so the routed tree again had registers later than 330 ps.
 
-The second ECO round, the final database, the GDS, the sign-off command, the
-clock-tree check, the power-source check and the four-state reset on the final
-netlist, and the planted faults of the other checks.
+Not run
+-------
+
+The second ECO round was still running when the work of this session had to
+be landed, and it ends with the session. Not run at all: the final database,
+the GDS, the sign-off command, the clock-tree check on routed wires, the
+power-source check, the four-state reset on the final netlist, and the planted
+faults of the checks other than utilization.

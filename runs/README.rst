@@ -250,3 +250,23 @@ before and after. Slack is at the slow corner in function mode, in ps.
      -
      - 8,157
      - 2026-stepping-c-floorplan.rst
+   * - stepping C, detailed route
+     - 8a65f3b
+     - detailed route
+     -
+     -
+     -
+     - 0
+     - 0
+     -
+     - 2026-stepping-c-build.rst
+   * - stepping C, first ECO round with the retry of f0ed802
+     - f0ed802
+     - first ECO round, routed
+     - -14.2
+     - -14.6
+     - -0.4
+     - 0
+     - 385
+     -
+     - 2026-stepping-c-build.rst
