@@ -44,9 +44,18 @@ below y = 60 um, and not around the pin that stopped the first route. The
 number equals the one that the first route had reached when it stopped
 (``Completing 30% with 385 violations``), so the second call of the router in
 the same session most likely resumed from the first call's state instead of
-routing the cleared nets afresh. This was not confirmed. The next step is to
-write the database when the router stops and route again in a new session,
-which the release build of A never needed.
+routing the cleared nets afresh. To try a new session, the second ECO round
+was stopped and the router was run alone on the first round's database
+(``detailed_route`` after ``flow/corners.tcl``, 8 threads, outside the flow).
+It routed every net again from its guides and stopped in its first pass on
+another pin::
+
+    [ERROR DRT-1231] Pin u_command.snap_dropped_count\[26\]$_SDFF_PP0_/SE does not have access point
+
+Detailed routing from global route met no such pin, so the pins lose their
+access after the ECO's legalization of its new cells next to them. The next
+step is therefore in the ECO's placement, for example padding around the new
+cells while they are legalized, not in the router's retry. It was not tried.
 
 ``flow/eco_route.tcl`` is an input of A's ECO stages, so A's and B's final DEF
 files are no longer shown unchanged by the stage stamps, and a clean
@@ -73,7 +82,7 @@ Stages
    * - second ECO round, its extracted start
      - setup -14.2 ps, hold -0.4 ps, TNS -14.6 ps at its start, on the wires of
        the round above
-     - stopped by the end of the session (see below)
+     - stopped for the trial of a new router session
 
 Own checks on the routed database
 ---------------------------------
@@ -99,8 +108,7 @@ gates, so the routed tree again had registers later than 330 ps.
 Not run
 -------
 
-The second ECO round was still running when the work of this session had to
-be landed, and it ends with the session. Not run at all: the final database,
+The second ECO round was stopped for the trial above. Not run at all: the final database,
 the GDS, the sign-off command, the clock-tree check on routed wires, the
 power-source check, the four-state reset on the final netlist, and the planted
 faults of the checks other than utilization.
