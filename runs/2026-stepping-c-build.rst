@@ -52,10 +52,13 @@ another pin::
 
     [ERROR DRT-1231] Pin u_command.snap_dropped_count\[26\]$_SDFF_PP0_/SE does not have access point
 
-Detailed routing from global route met no such pin, so the pins lose their
-access after the ECO's legalization of its new cells next to them. The next
-step is therefore in the ECO's placement, for example padding around the new
-cells while they are legalized, not in the router's retry. It was not tried.
+Detailed routing from global route met no such pin. Neither pin has a new,
+moved or resized cell within 1 um of it in the first round's database, against
+the detailed-route database, so the ECO's legalization does not explain it.
+Both pins were met only by routing with the wires of other nets already in
+place. The next step to try is the one that served another block in this kit:
+take every signal wire off the ECO's database, keep the global-route guides,
+and route again (about 20 minutes there). It was not tried here.
 
 ``flow/eco_route.tcl`` is an input of A's ECO stages, so A's and B's final DEF
 files are no longer shown unchanged by the stage stamps, and a clean
