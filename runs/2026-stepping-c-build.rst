@@ -56,9 +56,17 @@ Detailed routing from global route met no such pin. Neither pin has a new,
 moved or resized cell within 1 um of it in the first round's database, against
 the detailed-route database, so the ECO's legalization does not explain it.
 Both pins were met only by routing with the wires of other nets already in
-place. The next step to try is the one that served another block in this kit:
-take every signal wire off the ECO's database, keep the global-route guides,
-and route again (about 20 minutes there). It was not tried here.
+place. A trial outside the flow then took the wires off all 60,267 routed nets of
+the first round's database, kept the global-route guides and ran the router
+once more (8 threads). It ended clean::
+
+    [INFO DRT-0199]   Number of violations = 0.
+    fullroute violations 0
+    2641.51 s 24139384 kB
+
+That route is the next step for the ECO stage, in place of the incremental
+route with the retry. It is not in the flow yet, and the timing of its wires
+was not extracted.
 
 ``flow/eco_route.tcl`` is an input of A's ECO stages, so A's and B's final DEF
 files are no longer shown unchanged by the stage stamps, and a clean
@@ -82,6 +90,9 @@ Stages
    * - first ECO round, third try
      - 385 markers; 27 hold buffers
      - 4,630 s, 25.7 GB
+   * - full reroute of the first round's database from its guides (trial)
+     - 0 markers
+     - 2,642 s, 24.1 GB
    * - second ECO round, its extracted start
      - setup -14.2 ps, hold -0.4 ps, TNS -14.6 ps at its start, on the wires of
        the round above
