@@ -25,6 +25,9 @@ ECO_SETUP_MARGIN_PS ?= 5
 ECO2_HOLD_MARGIN_PS ?= 5
 ECO2_SETUP_MARGIN_PS ?= 2
 CLOCK_TRIM_PS ?= 330
+# each round's script first, then the scripts that it reads
+ECO_SCRIPTS ?= flow/eco.tcl flow/eco_route.tcl
+ECO2_SCRIPTS ?= flow/eco2.tcl flow/eco_route.tcl
 
 # finish
 FILL_CELLS ?= $(foreach vt,L SL R,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
@@ -88,7 +91,7 @@ $(BUILD)/detail_route/$(DESIGN).odb: $(BUILD)/stamps/detail_route | libs
 
 # the last timing misses, repaired on extracted wires and routed again
 $(BUILD)/stamps/eco: $(BUILD)/detail_route/$(DESIGN).odb FORCE
-	$(call stamp,$(BUILD)/detail_route/$(DESIGN).odb $(SDC) flow/extract.tcl flow/clock_trim.tcl flow/eco.tcl flow/eco_route.tcl \
+	$(call stamp,$(BUILD)/detail_route/$(DESIGN).odb $(SDC) flow/extract.tcl flow/clock_trim.tcl $(ECO_SCRIPTS) \
 	  $(BACKEND_SCRIPTS),\
 	  $(DETAIL_ROUTE_SETTINGS) ECO_HOLD_MARGIN_PS ECO_SETUP_MARGIN_PS CLOCK_TRIM_PS RCX_RULES)
 $(BUILD)/eco/$(DESIGN).odb: $(BUILD)/stamps/eco | libs
@@ -100,18 +103,18 @@ $(BUILD)/eco/$(DESIGN).odb: $(BUILD)/stamps/eco | libs
 	$(TREE_BUILT) INPUT=$(@D)/trimmed.odb OUTPUT=$(@D)/routed.spef $(MEASURE) $(OPENROAD) \
 	  -log $(@D)/extract_trimmed.log flow/extract.tcl
 	$(TREE_BUILT) INPUT=$(@D)/trimmed.odb OUTPUT=$@ $(SERIAL) $(MEASURE) $(OPENROAD) \
-	  -log $(@D)/eco.log flow/eco.tcl || { rm -f $@; exit 1; }
+	  -log $(@D)/eco.log $(firstword $(ECO_SCRIPTS)) || { rm -f $@; exit 1; }
 
 # a second round on the first round's routed wires, for what that round's rerouting moved
 $(BUILD)/stamps/eco2: $(BUILD)/eco/$(DESIGN).odb FORCE
-	$(call stamp,$(BUILD)/eco/$(DESIGN).odb $(SDC) flow/extract.tcl flow/eco2.tcl flow/eco_route.tcl $(BACKEND_SCRIPTS),\
+	$(call stamp,$(BUILD)/eco/$(DESIGN).odb $(SDC) flow/extract.tcl $(ECO2_SCRIPTS) $(BACKEND_SCRIPTS),\
 	  $(DETAIL_ROUTE_SETTINGS) ECO2_HOLD_MARGIN_PS ECO2_SETUP_MARGIN_PS RCX_RULES)
 $(BUILD)/eco2/$(DESIGN).odb: $(BUILD)/stamps/eco2 | libs
 	@mkdir -p $(@D); rm -f $(@D)/time.txt
 	$(TREE_BUILT) INPUT=$(BUILD)/eco/$(DESIGN).odb OUTPUT=$(@D)/routed.spef $(MEASURE) $(OPENROAD) \
 	  -log $(@D)/extract.log flow/extract.tcl
 	$(TREE_BUILT) INPUT=$(BUILD)/eco/$(DESIGN).odb OUTPUT=$@ $(SERIAL) $(MEASURE) $(OPENROAD) \
-	  -log $(@D)/eco2.log flow/eco2.tcl || { rm -f $@; exit 1; }
+	  -log $(@D)/eco2.log $(firstword $(ECO2_SCRIPTS)) || { rm -f $@; exit 1; }
 
 # fill, final database, DEF and netlist, then the GDS from the DEF
 # the KLayout technology names its LEFs relative to the DEF's folder, so it is written there.

@@ -80,52 +80,20 @@ proc eco_route {block masters reports} {
   puts "eco: [llength $touched] cells new or resized, [dict size $cleared] nets routed again"
 
   # a pin that still has no access point stops the router; its net is cleared and the
-  # router run again. The error carries only the message ID (DRT-1231), so the router's
-  # messages are copied into a string, where it names the pin.
+  # router run again
   set_thread_count $::env(THREADS)
-  set handled {}
   for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $reports/drc.rpt -verbose 1} message]
-    set output [utl::teeStringEnd]
-    if {!$failed} {
+    if {![catch {detailed_route -output_drc $reports/drc.rpt -verbose 1} message]} {
       break
     }
-    set pin ""
-    foreach line [split $output \n] {
-      if {[regexp {Pin (\S+) does not have access point} $line -> name] && $name ni $handled} {
-        set pin $name
-      }
-    }
-    if {$attempt >= 5 || $pin eq ""} {
+    if {$attempt >= 5 || ![regexp {Pin (\S+) does not have access point} $message -> pin]} {
       error $message
     }
-    lappend handled $pin
-    set iterm [$block findITerm $pin]
-    if {$iterm eq "NULL"} {
-      set iterm [$block findITerm [string map {\\ {}} $pin]]
-    }
-    if {$iterm eq "NULL"} {
+    set iterm [$block findITerm [string map {\\ {}} $pin]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getWire] eq "NULL"} {
       error $message
     }
-    # the pin's own net may already be among those cleared, so the nets of its cell and of
-    # every cell within reach of it lose their wires
-    set box [[$iterm getInst] getBBox]
-    set count 0
-    foreach inst [$block getInsts] {
-      set near [$inst getBBox]
-      if {[$near xMax] + $reach < [$box xMin] || [$box xMax] + $reach < [$near xMin] ||
-          [$near yMax] + $reach < [$box yMin] || [$box yMax] + $reach < [$near yMin]} {
-        continue
-      }
-      foreach other [$inst getITerms] {
-        set net [$other getNet]
-        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-          incr count
-        }
-      }
-    }
-    puts "eco: $pin had no access point, $count nets near it are routed again"
+    puts "eco: $pin had no access point, its net is routed again"
+    odb::dbWire_destroy [[$iterm getNet] getWire]
   }
 }

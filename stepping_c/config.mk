@@ -16,6 +16,10 @@ CLOCK_TREE_DATABASE = $(BUILD)/clock_root/$(DESIGN).odb
 # the clock-tree check reads the database that global routing starts from
 CLOCK_TREE_DATABASES = --database cts=$(CLOCK_TREE_DATABASE) --database final=$(BUILD)/final/$(DESIGN).odb
 
+# ECO rounds that route every signal net again from the guides
+ECO_SCRIPTS = flow/eco_c.tcl flow/eco_round_c.tcl flow/eco_route.tcl
+ECO2_SCRIPTS = flow/eco2_c.tcl flow/eco_round_c.tcl flow/eco_route.tcl
+
 SIGNOFF_CONFIG = signoff/vfe_c.toml
 POWER_SOURCES = signoff/vfe_c.power.toml
 # planted fault on the core of stepping A
