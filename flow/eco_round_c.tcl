@@ -4,7 +4,7 @@
 #
 # C's first round routed only the nets near its changes, as A's rounds do, and the router
 # stopped twice on a pin with no access point (DRT-1231); one pin had no changed cell near it.
-# A route of every signal net from the same guides ended with 0 markers ("Stepping C build"
+# A route of every net from the same guides ended with 0 markers ("Stepping C build"
 # record in the runs folder). The unchanged cells keep their places, so the guides still hold.
 # A's ECO scripts stay as released, so that A's stage stamps hold; the repair and the
 # legalization below repeat their lines for that reason.
@@ -89,16 +89,41 @@ if {$changed == 0 && $round == 2} {
   add_global_connection -net VDD -pin_pattern {^VDD$} -power
   add_global_connection -net VSS -pin_pattern {^VSS$} -ground
   global_connect
-  set count 0
+  # the clock nets keep the wires that the clock trim measured, unless a new or resized cell
+  # is on them; the trim's own nets lost theirs in the trim
+  set cleared [dict create]
   foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr count
+    if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+      dict set cleared [$net getName] $net
     }
   }
-  puts "eco round $round: the wires of $count nets removed, every signal net routed again from the guides"
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+          dict set cleared [$net getName] $net
+        }
+      }
+    }
+  }
+  dict for {name net} $cleared {
+    odb::dbWire_destroy [$net getWire]
+  }
+  puts "eco round $round: the wires of [dict size $cleared] nets removed and routed again from the guides"
   set_thread_count $::env(THREADS)
-  detailed_route -output_drc $reports/drc.rpt -output_maze $reports/maze.log -drc_report_iter_step 5 \
-    -verbose 1
+  set route {detailed_route -output_drc $reports/drc.rpt -output_maze $reports/maze.log -drc_report_iter_step 5 -verbose 1}
+  # a pin that the kept clock wires leave without an access point stops the router
+  # (DRT-1231); the clock nets then lose their wires too and the route runs again
+  if {[catch $route message]} {
+    puts "eco round $round: the router stopped ($message); the clock nets are routed again too"
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    eval $route
+  }
 }
 source flow/route_report.tcl
