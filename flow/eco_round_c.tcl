@@ -1,5 +1,5 @@
 # An ECO round of stepping C on its routed database, for both rounds: repair on the extracted
-# wires, legalize the new and resized cells, then route every signal net again from the global
+# wires, legalize the new and resized cells, then route every net again from the global
 # router's guides. The caller sets round (1 or 2).
 #
 # C's first round routed only the nets near its changes, as A's rounds do, and the router
@@ -89,41 +89,19 @@ if {$changed == 0 && $round == 2} {
   add_global_connection -net VDD -pin_pattern {^VDD$} -power
   add_global_connection -net VSS -pin_pattern {^VSS$} -ground
   global_connect
-  # the clock nets keep the wires that the clock trim measured, unless a new or resized cell
-  # is on them; the trim's own nets lost theirs in the trim
-  set cleared [dict create]
+  # Every net loses its wires, clock nets too. With the clock wires kept, the router changed
+  # two of them (the root buffer's net and the next) and left each in pieces, which only
+  # their extraction showed (two and three pieces).
+  set count 0
   foreach net [$block getNets] {
-    if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
-      dict set cleared [$net getName] $net
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr count
     }
   }
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-          dict set cleared [$net getName] $net
-        }
-      }
-    }
-  }
-  dict for {name net} $cleared {
-    odb::dbWire_destroy [$net getWire]
-  }
-  puts "eco round $round: the wires of [dict size $cleared] nets removed and routed again from the guides"
+  puts "eco round $round: the wires of $count nets removed, every net routed again from the guides"
   set_thread_count $::env(THREADS)
-  set route {detailed_route -output_drc $reports/drc.rpt -output_maze $reports/maze.log -drc_report_iter_step 5 -verbose 1}
-  # a pin that the kept clock wires leave without an access point stops the router
-  # (DRT-1231); the clock nets then lose their wires too and the route runs again
-  if {[catch $route message]} {
-    puts "eco round $round: the router stopped ($message); the clock nets are routed again too"
-    foreach net [$block getNets] {
-      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    eval $route
-  }
+  detailed_route -output_drc $reports/drc.rpt -output_maze $reports/maze.log -drc_report_iter_step 5 \
+    -verbose 1
 }
 source flow/route_report.tcl
