@@ -41,7 +41,10 @@ set masters [eco_lock $block]
 global_route -start_incremental
 # a detoured route can break a slew limit that the placed wires never did
 repair_design
-repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
+# Buffers may go: every net is routed again, so no wire depends on them. On a full reroute
+# of the first round, the three worst setup paths (-23.7 ps to u_command.flush_request) ran
+# from cmd_data[62] through eight hold buffers, with 70 to 99 ps of hold slack at FF.
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
 # the clock trim's gates (first round) are connected again inside the incremental window, so
