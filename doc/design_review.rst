@@ -179,9 +179,9 @@ scripts and documents; no netlist or database was inspected in that reading.
 Review of stepping C
 --------------------
 
-A fourth set of cases was worked on stepping C by one reviewer, who read the
-requirements, the section of the plan on stepping C, the proposed limits and
-stepping A as built. Nothing was run for the review.
+A fourth set of cases was worked on stepping C by reading the requirements,
+the section of the plan on stepping C, the proposed limits and stepping A as
+built. Nothing was run for the review.
 
 .. list-table::
    :header-rows: 1
