@@ -664,6 +664,39 @@ before the last ECO round. The figures after each step are given in the
 record of the first floorplan trial of C (record Stepping C: floorplan trial 1
 and the clock stage, Clock stage).
 
+ECO rounds
+^^^^^^^^^^
+
+The ECO stages of C run the same extraction and post-route clock trim as A's,
+but their rounds have scripts of their own: ``flow/eco_c.tcl`` and
+``flow/eco2_c.tcl``, which both read ``flow/eco_round_c.tcl``. The variables
+``ECO_SCRIPTS`` and ``ECO2_SCRIPTS`` name them in ``stepping_c/config.mk``, and
+their defaults are A's scripts, whose text is as in release 1.0. Each round
+repairs slew, setup and hold on the extracted wires with every placed cell
+locked, and legalizes only the new and resized cells, as A's rounds do. It
+then differs from A in three ways:
+
+* **Routing.** The round removes the wires of every net, clock nets too, and
+  routes all of them again from the global router's guides, which still hold
+  because the unchanged cells keep their places. A's rounds route only the
+  nets on and near the changed cells. On C that route stopped twice on a pin
+  with no access point (DRT-1231), and one of the two pins had no changed cell
+  near it. A version that kept the clock wires routed with no marker, but the
+  router left the root buffer's net and the next clock net in two and three
+  pieces, which only their extraction showed.
+* **Buffer removal.** Setup repair may remove buffers, because no wire depends
+  on a kept one. The worst setup paths after the first round ran from
+  ``cmd_data[62]`` through eight hold buffers into ``u_command``, with 70 to
+  99 ps of hold slack at FF.
+* **Margins of the last round.** The second round repairs to 10 ps of setup
+  and hold slack (A: 2 and 5 ps), because it too routes every net again and
+  no round follows it. The first round's full route moved hold by up to
+  10.2 ps.
+
+Each round routes the whole block, so it takes as long as detailed routing
+and peaks at the same memory (record Stepping C: routing, ECO rounds and
+sign-off).
+
 Scan and spares
 ^^^^^^^^^^^^^^^
 
@@ -679,10 +712,13 @@ The settings of C are in ``stepping_c/config.mk``, which the Makefile reads
 after ``flow/config.mk`` when ``STEPPING`` is ``c``. The file sets only what
 differs from A: the sources (``RTL_FILES`` from ``build/c/src/design.json``),
 the floorplan script, ``CORE_WIDTH``, ``CORE_HEIGHT`` and
-``CORE_UTILIZATION``, the sign-off configuration, the feed-point file and the
-planted fault of the utilization check. The sign-off configuration
-(``signoff/vfe_c.toml``) reads the limits of A, adds the die-area goal and
-uses the feed points of C.
+``CORE_UTILIZATION``, the database that global routing starts from (that of
+the ``clock_root`` stage), the scripts of the ECO rounds and the margins of the
+second round, the sign-off configuration, the feed-point file and the planted
+fault of the utilization check. The sign-off configuration
+(``signoff/vfe_c.toml``) includes C's limits (``signoff/vfe_c.limits.toml``,
+which differ from A's only in the die-area bar of 40,500 um²) and the feed
+points of C.
 
 ``make c-source`` builds the sources of C in ``build/c/src``. As for B,
 ``eco/apply.sh`` copies the sources of A and applies the patches of B. The RTL

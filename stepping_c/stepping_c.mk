@@ -17,7 +17,8 @@ ifneq ($(STEPPING),c)
 C_BUILD = $(BUILD)/c
 C_SOURCE = $(C_BUILD)/src
 C_RTL_PATCH = stepping_c/rtl.patch
-C_MAKE = $(MAKE) --no-print-directory STEPPING=c BUILD=$(C_BUILD)
+# the parent exports its own CHECKS_WORK, so C's is passed on, as B's is
+C_MAKE = $(MAKE) --no-print-directory STEPPING=c BUILD=$(C_BUILD) CHECKS_WORK=$(C_BUILD)/checks
 
 C_STAGES = synth floorplan pins pdn global_place spares resize place cts clock_root global_route detail_route eco eco2 final \
   gds image views checks checks-bad ci-place check-floorplan check-floorplan-bad power-sources
