@@ -31,3 +31,19 @@ vfe_b,setup_slack_ns,0.008762
 vfe_b,synth_cells,50068
 vfe_b,timed_endpoints,33826
 vfe_b,wire_length_um,345621
+vfe_c,bench_keypoint_latency_cycles,15
+vfe_c,bench_keypoint_queued_latency_cycles,16
+vfe_c,bench_row_cycles,2048
+vfe_c,cell_area_um2,8040.45
+vfe_c,core_area_um2,38220.6
+vfe_c,die_area_um2,40030.8
+vfe_c,excepted_endpoints,4
+vfe_c,exceptions,6
+vfe_c,hold_slack_ns,0.005098
+vfe_c,max_delays_ns,0.5
+vfe_c,period_ns,0.909
+vfe_c,power_mw,109.87
+vfe_c,setup_slack_ns,0.016218
+vfe_c,synth_cells,50068
+vfe_c,timed_endpoints,33812
+vfe_c,wire_length_um,331258
