@@ -241,7 +241,8 @@ built. Nothing was run for the review.
      - Detailed routing, both ECO rounds, the ECO routing of B and all sign-off
        runs of A, B and C are serialised under one lock file.
      - the build record of C (stage times and peak memory); the detailed
-       route of C peaked at 24.9 GB
+       route of C peaked at 24.9 GB and each ECO round's routing session at
+       25.9 GB, each alone under the lock
    * - C5
      - A change to the RTL of C that a report calls for had nowhere to go. In
        ``rtl/`` it would change the netlist of A, and in ``eco/rtl.patch`` it
@@ -250,7 +251,9 @@ built. Nothing was run for the review.
      - C has a separate RTL patch, empty at first, which is applied to the copy
        in ``build/c/src`` after the patches of B. The ``design.json`` of the
        copy is the source of C for the testbench and equivalence.
-     - the sign-off of C (equivalence and testbench against the copy), not
-       run yet; the stage stamps of A and B were unchanged at fe70cc6 (B's
-       synthesis of the new copy was byte for byte the old one), and a later
-       fix of ``flow/eco_route.tcl`` changed the stamps of A's ECO stages
+     - the sign-off of C (equivalence and testbench against the copy), which
+       passed on the development build of C (build record of C); the stage
+       stamps of A read the same against the release-1.0 build at 589a5f7
+       (``tools/stamps.mk``), after ``flow/eco_route.tcl`` went back to its
+       1.0 text, and B's synthesis of the new copy was byte for byte the
+       released netlist

@@ -662,7 +662,18 @@ insertion delay from the tree stage should be at most 330 ps at SS without
 the trim after routing, and the setup and hold slack should be at least 10 ps
 before the last ECO round. The figures after each step are given in the
 record of the first floorplan trial of C (record Stepping C: floorplan trial 1
-and the clock stage, Clock stage).
+and the clock stage, Clock stage). On the signed-off development build of C
+(record Stepping C: routing, ECO rounds and sign-off), neither aim was met:
+
+* Insertion from the tree stage: 329.3 ps at SS by the flow's measure, and
+  337 ps by the project's check; the trim in the ECO stage still moved 11
+  clock gates. The final layout reads 338 ps and 55 ps of skew at SS by the
+  project's check, under the 350 ps limit.
+* Slack before the last ECO round, on the first round's extracted wires:
+  -23.7 ps of setup and -0.2 ps of hold. The first round timed the clock
+  trim's nets without wires, so it saw the port budget's reference register
+  29 ps early and left three command-port paths unrepaired. After the last
+  round the sign-off command read +16.2 ps of setup and +5.1 ps of hold.
 
 ECO rounds
 ^^^^^^^^^^

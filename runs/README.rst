@@ -6,6 +6,8 @@ something. The records beside this file give the cause, the fix and the figures
 before and after. Slack is at the slow corner in function mode, in ps.
 ``layout.png`` and ``clock_tree.png`` are drawn from the final database by
 ``flow/layout_image.py`` and ``flow/clock_image.py`` (``make image``).
+``stepping-c-layout.png`` and ``stepping-c-clock-tree.png`` are drawn the same
+way from C's final database of the development build (``make c-image``).
 
 .. list-table::
    :header-rows: 1
@@ -269,4 +271,44 @@ before and after. Slack is at the slow corner in function mode, in ps.
      - 0
      - 385
      -
+     - 2026-stepping-c-build.rst
+   * - stepping C, first ECO round routing the signal nets, clock wires kept
+     - 4dd52f5
+     - first ECO round, routed
+     - -12.9
+     - -13.3
+     - +0.3
+     -
+     - 0 (two clock nets in pieces)
+     -
+     - 2026-stepping-c-build.rst
+   * - stepping C, first ECO round routing every net
+     - 9546b05
+     - first ECO round, routed
+     - -23.7
+     - -47.2
+     - -0.2
+     -
+     - 0
+     -
+     - 2026-stepping-c-build.rst
+   * - stepping C, second ECO round and final database
+     - 9546b05
+     - final
+     - +16.2
+     - 0
+     - +5.1 (FF)
+     -
+     - 0
+     -
+     - 2026-stepping-c-build.rst
+   * - stepping C, sign-off run with --record
+     - 018ce52
+     - sign-off
+     - +16.2
+     - 0
+     - +5.1 (FF)
+     -
+     - 0
+     - 8,040
      - 2026-stepping-c-build.rst
