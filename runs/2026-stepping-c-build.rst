@@ -213,6 +213,16 @@ Its items, from ``report.json``:
 * die 40,031 um² against the goal of 40,500 um²; 48,286 cells with buffers and
   ties aside, 50,068 synthesized.
 
+Layout
+------
+
+``stepping-c-layout.png`` (``make c-image``, ``flow/layout_image.py`` on
+``build/c/final/vfe.odb``) shows the signed-off layout: the macro row along the
+north edge as in floorplan trial 1, command and pixel logic at the west end,
+the window and descriptor logic under the middle of the row, Harris and FAST
+below them, and the keypoint list and record output at the east end.
+``stepping-c-clock-tree.png`` draws its 1,266 clock nets, all routed.
+
 Own checks on the final database
 --------------------------------
 
