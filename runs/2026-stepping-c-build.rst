@@ -206,8 +206,8 @@ Its items, from ``report.json``:
 * clock-pin slew at TT 46.6 ps (limit 60); port skew at SS 31.6 ps (limit
   45.45);
 * static IR drop 0.96% on VDD and 0.99% on VSS (limit 3%); power 109.9 mW on
-  ``test=workload`` at TT (A: 109.6 mW in ``runs/signoff.csv``);
-* wire length 331,258 um (A: 346,400 um in ``runs/signoff.csv``, 4.4% more);
+  ``test=workload`` at TT (A: 109.8 mW in release 1.0);
+* wire length 331,258 um (A: 345,110 um in release 1.0, 4.0% less for C);
   0 of 60,343 signal nets open, 0 shorts, 0 router rule violations; the DRC
   deck ran 258 rules with no marker;
 * die 40,031 um² against the goal of 40,500 um²; 48,286 cells with buffers and
