@@ -22,7 +22,44 @@ detailed-route one not in size), while their reports, every intermediate
 marker report of detailed routing and the extracted SPEF of the routed wires
 (its date line aside) are the same.
 
-The run had not ended when this part of the record was written.
+The final DEF is byte for byte that of the development build (MD5
+c32370fa11420b86a6aae35c0cd4e8b3 for both), and so is the final netlist; the
+GDS files differ in their checksums and were not compared with each other.
+
+The plain sign-off run ended at 09:27 (``build/c/signoff.log``)::
+
+    PASS  record       18 of 18 items passed, 0 s
+    figures: bench_row_cycles=2048 bench_keypoint_latency_cycles=15 bench_keypoint_queued_latency_cycles=16
+      synth_cells=50068 die_area_um2=40031 core_area_um2=38221 cell_area_um2=8040.4 wire_length_um=3.3126e+05
+      power_mw=109.87 period_ns=0.909 setup_slack_ns=0.016218 hold_slack_ns=0.005098 timed_endpoints=33812 ...
+    SIGNOFF PASS vfe_c: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The figures are those recorded from the development build, and the record
+check compared them with ``runs/signoff.csv``. Beside it, C's own checks all
+passed, every planted fault failed its check, and C's views were written to
+``build/c/views`` (``vfe.gds``, ``vfe.lef``, ``vfe.v``, Liberty and SPEF of
+SS, TT and FF, SDC of both modes). The lines, cut at 110 characters::
+
+    CHECK scan_shift: PASS stage final, 7712 scan flops, chain lengths 0:482 1:482 2:482 3:482 4:482 5:482 6:482 7
+    CHECK reset_four_state: PASS synth: 0 unknown outputs, 4 beats, 1 command, reply 01a5000056464501; final: 0 un
+    CHECK clock_tree: PASS insertion/skew ps (limits 350/80): cts slow func 337/66, cts slow shift 337/66, cts typ
+    CHECK slvt_share: PASS stage final, SLVT 2.87% of 60108 cells (limit 28%), 2.93% without the 1130 spares; LVT
+    CHECK utilization: PASS floorplan starting 54.91% (target 55 +- 1), with scan flops 56.34%, detail_place 56.92
+    CHECK spare_cells: PASS stage final, free spares 2.19% of cell area (at least 2%), 0.00 um2 of spares in use,
+    CHECK power_sources: PASS
+    CHECK compare_least: PASS synth: bit 0 only through least_term in all 8 comparators; final: bit 0 only through
+    CHECK scan_shift: FAIL stage final, 7712 scan flops, chain lengths 0:482 1:482 2:- 3:482 4:482 5:482 6:482 7:4
+    CHECK reset_four_state: FAIL synth: 79 unknown outputs, first unknown rsp_valid in cycle 3, 4 beats, 1 command
+    CHECK clock_tree: FAIL insertion/skew ps (limits 350/80): cts fast func 404/223, final fast func 391/201; SRAM
+    CHECK slvt_share: FAIL stage final, SLVT 32.87% of 60108 cells (limit 28%), 33.50% without the 1130 spares; LV
+    CHECK utilization: FAIL floorplan starting 45.90% (target 55 +- 1), with scan flops 47.09%, core 45723 um2, ma
+    CHECK spare_cells: FAIL stage final, free spares 2.14% of cell area (at least 2%), 4.55 um2 of spares in use,
+    CHECK spare_cells: FAIL stage final, free spares 2.19% of cell area (at least 2%), 0.00 um2 of spares in use,
+    CHECK power_sources: FAIL build/c/checks/moved.power.toml differs from the final grid's feed points
+    CHECK compare_least: FAIL compare_least_bad: bit 0 outside least_term in 8 of 8 comparators, least_term off th
+
+The run under ``--release`` had not ended when this part of the record was
+written.
 
 Steppings A and B
 -----------------
