@@ -252,7 +252,8 @@ built. Nothing was run for the review.
        in ``build/c/src`` after the patches of B. The ``design.json`` of the
        copy is the source of C for the testbench and equivalence.
      - the sign-off of C (equivalence and testbench against the copy), which
-       passed on the development build of C (build record of C); the stage
+       passed on the development build of C (build record of C) and in the
+       release run of 1.1 (record of release 1.1); the stage
        stamps of A read the same against the release-1.0 build at 589a5f7
        (``tools/stamps.mk``), after ``flow/eco_route.tcl`` went back to its
        1.0 text, and B's synthesis of the new copy was byte for byte the

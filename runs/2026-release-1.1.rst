@@ -12,7 +12,8 @@ folder, at 8 threads (``THREADS`` of ``flow/config.mk``). The target builds C
 from its sources to the GDS (``make c-gds``), runs the sign-off command on
 ``signoff/vfe_c.toml`` and then under ``--release`` into a folder of its own,
 and beside them C's own checks, their planted faults and C's views, and ends
-with ``RELEASE PASS`` or ``RELEASE FAIL``. It started at 06:37.
+with ``RELEASE PASS`` or ``RELEASE FAIL``. It started at 06:37 and ended with
+``RELEASE PASS``.
 
 Its stages came out as those of the development build (record Stepping C:
 routing, ECO rounds and sign-off) as far as they were compared while it ran:
@@ -58,8 +59,15 @@ SS, TT and FF, SDC of both modes). The lines, cut at 110 characters::
     CHECK power_sources: FAIL build/c/checks/moved.power.toml differs from the final grid's feed points
     CHECK compare_least: FAIL compare_least_bad: bit 0 outside least_term in 8 of 8 comparators, least_term off th
 
-The run under ``--release`` had not ended when this part of the record was
-written.
+The run under ``--release`` (``build/c/signoff_release.log``, into
+``build/c/signoff/vfe_c_release``) ended at 09:43 with the same figures, and
+its report reads ``"release": true`` and verdict ``PASS``::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS vfe_c: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The target then printed ``RELEASE PASS``. It ran from 06:37 to 09:43, about
+three hours and six minutes.
 
 Steppings A and B
 -----------------

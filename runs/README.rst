@@ -312,3 +312,13 @@ way from C's final database of the development build (``make c-image``).
      - 0
      - 8,040
      - 2026-stepping-c-build.rst
+   * - release 1.1, ``make c-release`` from a fresh clone
+     - edf6675
+     - sign-off, plain and ``--release``
+     - +16.2
+     - 0
+     - +5.1 (FF)
+     -
+     - 0
+     - 8,040
+     - 2026-release-1.1.rst
