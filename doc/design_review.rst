@@ -39,8 +39,9 @@ Findings on the plan
        so a queued record can exceed 20 cycles, and Harris depth was not counted.
      - high
      - Bypass to the output register when the list is empty and the output idle;
-       Harris runs ahead of the centre. The 20-cycle bound applies to a record
-       that finds no earlier record waiting, and each record ahead adds up to 3.
+       Harris runs ahead of the centre. The 20-cycle target is missed for waiting
+       records, since each record waiting adds up to 3 cycles and the record
+       format, pixel rate and list size are fixed.
      - bench ``test=workload`` figures, ``test=burst``
    * - R4
      - Scores in row 7 and column 7 were never written when the centre's range

@@ -107,7 +107,9 @@ Reset and test
 --------------
 
 ``rst_n`` is asynchronous at the pin and synchronised inside the block. It must
-stay low for at least two rising edges of ``clk``, with the clock running.
+stay low for at least two rising edges of ``clk``, with the clock running. The
+keypoint sink must be reset with the block, because a record that is being
+sent when the reset takes effect is cut short (Interface, section Reset).
 
 Scan is full: 16 chains of 482 or 483 flops between ``scan_in[i]`` and
 ``scan_out[i]``, shifted at 200 MHz with ``scan_en`` high. Every chain inverts

@@ -123,14 +123,20 @@ The unit counts rows and columns by the configured ``WIDTH`` and ``HEIGHT``.
      - ``STATUS.ROW_LENGTH`` is set; the beat is taken at its counted position
    * - ``tuser`` on any beat
      - a new frame starts at row 0, column 0 with that beat; when the previous frame
-       was neither complete nor ended by ``ABORT``, ``STATUS.FRAME`` is set
+       was neither complete nor ended by ``ABORT`` (after reset there is none),
+       ``STATUS.FRAME`` is set
    * - a beat after the last row of a frame, without ``tuser``
-     - the beat is accepted and discarded; ``STATUS.FRAME`` is set
+     - the beat is accepted and discarded, and its ``tlast`` is not checked;
+       ``STATUS.FRAME`` is set
    * - a beat before the first ``tuser`` after reset, or after ``ABORT``
      - the beat is accepted and discarded; no status bit is set
    * - ``tuser`` and ``tlast`` on one beat
      - the beat starts a frame and sets ``STATUS.ROW_LENGTH``, since a row has at
        least 8 beats
+
+For a beat accepted in cycle T, ``STATUS.ROW_LENGTH`` is set at the end of
+cycle T+2. ``STATUS.FRAME`` is set at the end of T+1 for a ``tuser`` beat and
+at the end of T+2 for a beat after the last row.
 
 The pixel port never holds ``tready`` low except during reset and while the
 unpacker still holds pixels of the current beat. One pixel of the beat moves
@@ -190,7 +196,8 @@ frame f that is still waiting when frame f+1 starts leaves with the tag of f.
 
 Records leave in the order of their centres in raster order of their frames.
 Beats of one record follow each other as fast as ``tready`` allows; a record
-never interleaves with another.
+never interleaves with another. A record waiting in the list shows its first
+beat in the cycle after the last transfer of the record before it.
 
 Keypoint list
 ^^^^^^^^^^^^^
@@ -207,7 +214,9 @@ Commands and replies
 
 Every accepted command gives exactly one reply, and replies come in the order
 of their commands. The unit takes one command at a time: ``cmd_ready`` stays low
-from the transfer of a command until its reply has been taken.
+from the transfer of a command until its reply has been taken. The reply is
+valid in the second cycle after the command transfer, and ``cmd_ready`` is high
+again in the cycle after the reply is taken.
 
 .. list-table:: Command packet
    :header-rows: 1
@@ -308,7 +317,9 @@ For ``FLUSH``, ``SNAPSHOT`` and ``ABORT`` the address is not checked. Each
 operation acts at the end of the cycle after its command transfer. After an
 ``ABORT`` no further pixel of the frame moves into the window, including pixels
 of a beat that was already accepted, so the frame gives the records whose last
-pixel moved before that, which are a leading part of its full list.
+pixel moved before that, which are a leading part of its full list. A pixel
+that advances in the cycle in which ``ABORT`` acts still moves. ``ABORT`` does
+not shorten the unpacking of a beat already accepted.
 
 Registers
 ---------
@@ -357,17 +368,20 @@ Registers
      - ``KEYPOINT_COUNT``
      - RO
      - 0
-     - records passed to the output, stored or bypassed
+     - records passed to the output, stored or bypassed, each counted at the
+       clock edge after the one at which it is stored or bypassed
    * - 0x07
      - ``DROPPED_COUNT``
      - RO
      - 0
-     - records dropped at a full list
+     - records dropped at a full list, each counted at the clock edge after the
+       one at which it is dropped
    * - 0x08
      - ``FRAME_COUNT``
      - RO
      - 0
-     - frames started
+     - frames started, each counted at the clock edge after the one that accepts
+       its ``tuser`` beat
    * - 0x09
      - ``LIST_LEVEL``
      - RO
@@ -432,7 +446,8 @@ Requests that meet
    * - a list write and a list read wanted in the same cycle
      - the write goes first and the read follows in the next cycle; no record is
        lost or reordered
-   * - ``ABORT`` in the cycle in which a ``tuser`` beat is accepted
+   * - ``ABORT`` acting in the cycle in which a ``tuser`` beat is accepted
+       (its command transferred one cycle earlier)
      - the new frame starts and is not aborted
    * - a configuration write in mid-frame
      - takes effect at the next frame start
@@ -468,5 +483,7 @@ contents are never used before they are written again.
      - ``s_axis_pix_tready`` and ``cmd_ready`` are high, so a transfer offered in
        that cycle is accepted
 
-A record or reply that was being offered when the reset took effect is
-withdrawn and never sent.
+A reply that was being offered when the reset took effect is withdrawn and
+never sent, and so is a record none of whose beats had been taken. A record
+whose first beats were taken is cut, and its remaining beats and ``tlast`` are
+not sent, so the keypoint sink must be reset with the unit.

@@ -318,7 +318,7 @@ register's setup or clock-to-output time.
      - east
      - 410
      - 472
-   * - clock, reset and test ports, function mode
+   * - scan ports, function mode
      - south-west
      - 365
      - 517
@@ -328,8 +328,9 @@ register's setup or clock-to-output time.
      - 3973
 
 ``rst_n`` is asynchronous at the pin and goes only to the first stage of
-``u_reset_sync``. It is bounded to 300 ps by ``set_max_delay
--ignore_clock_latency`` and has no hold check.
+``u_reset_sync``. In both modes it is bounded to 500 ps, counted from the mean
+clock arrival at the registers, by ``set_max_delay -ignore_clock_latency``, and
+it has no hold check.
 
 Scan and spares
 ---------------
