@@ -47,7 +47,7 @@ PLACE_SETTINGS = PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER SETUP_MARGIN_
 SPARES_SETTINGS = SCAN_FLOP SCAN_CHAINS SPARE_PITCH SPARE_SHARE PORT_BUFFER MACRO_HALO
 
 .PHONY: all ci power-sources synth floorplan pins pdn global_place spares resize place detail_place ci-place check-floorplan \
-  check-floorplan-bad libs clean FORCE
+  check-floorplan-bad check-unconstrained-bad libs clean FORCE
 all: place
 
 synth: $(BUILD)/synth/$(DESIGN).v
@@ -136,6 +136,16 @@ ci-place: $(BUILD)/spares/$(DESIGN).odb | libs
 	INPUT=$< $(OPENROAD) -log $(BUILD)/spares/checks.log flow/checks.tcl
 	@! grep -E '^\[WARNING STA-[0-9]+\] .* not found' $(BUILD)/spares/checks.log
 	$(OPENROAD_PYTHON) flow/check_floorplan.py $< 2>&1 | $(UNLEAK)
+
+# the check above must fail on one unconstrained endpoint: keypoint tlast without its output delays
+UNCONSTRAINED_BAD = $(BUILD)/spares/unconstrained_bad
+check-unconstrained-bad: $(BUILD)/spares/$(DESIGN).odb | libs
+	@mkdir -p $(UNCONSTRAINED_BAD)
+	sed 's/ m_axis_kp_tlast}/}/' $(SDC) >$(UNCONSTRAINED_BAD)/vfe_func.sdc
+	! cmp -s $(SDC) $(UNCONSTRAINED_BAD)/vfe_func.sdc
+	! SDC=$(UNCONSTRAINED_BAD)/vfe_func.sdc REPORTS=$(UNCONSTRAINED_BAD) INPUT=$< $(OPENROAD) \
+	  -log $(UNCONSTRAINED_BAD)/checks.log flow/checks.tcl
+	grep -q '^FAIL unconstrained endpoints: 1$$' $(UNCONSTRAINED_BAD)/checks.log
 
 check-floorplan: $(BUILD)/spares/$(DESIGN).odb
 	$(OPENROAD_PYTHON) flow/check_floorplan.py $< 2>&1 | $(UNLEAK)

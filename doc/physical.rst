@@ -444,6 +444,10 @@ edges, blockages and halos, pin edges, routing layers against the locked top
 layer, the chains, and the spare share and reach. ``make check-floorplan-bad``
 runs it on the edits in ``tests/cases/floorplan_bad.json`` (a turned macro and
 two pins on the wrong edges) and passes only if the check fails.
+``make check-unconstrained-bad`` runs the constraint check with the output
+delays of ``m_axis_kp_tlast`` left out, which leaves exactly one unconstrained
+endpoint, and passes only if the check fails on it. Both planted faults run in
+CI.
 
 Margins for stepping B
 ----------------------

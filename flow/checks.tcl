@@ -1,13 +1,16 @@
 source flow/load.tcl
-set reports [file dirname $::env(INPUT)]
+set reports [expr {[info exists ::env(REPORTS)] ? $::env(REPORTS) : [file dirname $::env(INPUT)]}]
 set failures {}
 
 # every endpoint constrained
 check_setup -unconstrained_endpoints -verbose > $reports/unconstrained.rpt
 set report [read [set file [open $reports/unconstrained.rpt]]]
 close $file
-if {[regexp {There are (\d+) unconstrained endpoints} $report -> count]} {
-  lappend failures "$count unconstrained endpoints"
+# the tool says "There is 1 unconstrained endpoint." for a single one
+if {[regexp {There (?:is|are) (\d+) unconstrained endpoints?} $report -> count]} {
+  lappend failures "unconstrained endpoints: $count"
+} elseif {[string match -nocase *unconstrained* $report]} {
+  lappend failures "unread check_setup report: [string range [string trim $report] 0 200]"
 }
 
 # macros inside the core, placed and apart

@@ -25,6 +25,7 @@ step model python3 model/test_model.py
 step function signoff run signoff/vfe.toml --only lock,design,bench,coverage,mutants
 step place make ci-place BUILD="$build"
 step floorplan-bad make check-floorplan-bad BUILD="$build"
+step unconstrained-bad make check-unconstrained-bad BUILD="$build"
 step early signoff run signoff/vfe.toml --early "$build/spares/vfe.odb"
 step b-synth make b-synth BUILD="$build"
 step b-function signoff run signoff/vfe_b.toml -D build="$build" --only lock,design,bench,coverage,mutants
