@@ -102,6 +102,18 @@ check-compare-least-bad: EXPECTED = ^CHECK compare_least: FAIL .*bit 0 outside l
 check-compare-least-bad: $(LEAST_BAD)/$(DESIGN).v
 	$(call expect_failure,$(CHECK_PYTHON) checks/compare_least.py --netlist $<)
 
+# The hand-off views against the sign-off command's timing of the same final database: scan_en
+# held low in function mode, and each mode's port reference register as sign-off chose it. They
+# need the views and that run, so they are not among the checks above.
+VIEWS_SIGNOFF ?= build/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))
+.PHONY: check-views check-views-bad
+check-views:
+	$(CHECK_PYTHON) checks/views.py --views $(BUILD)/views --signoff $(VIEWS_SIGNOFF)
+
+check-views-bad: EXPECTED = ^CHECK views: FAIL vfe_func.sdc holds scan_en at nothing, not 0; func port reference u_planted/CLK
+check-views-bad:
+	$(call expect_failure,$(CHECK_PYTHON) checks/views.py --views $(BUILD)/views --signoff $(VIEWS_SIGNOFF) --plant)
+
 # stepping B margins on the routed layout, one corner a session, on the parasitics that the
 # sign-off command keeps under build/signoff
 MARGINS_PARASITICS ?= build/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))/parasitics

@@ -71,6 +71,17 @@ threads.
        grid
      - the first feed point moved to x = 1 um in a copy of the file
 
+``make check-views`` reads the hand-off views' SDC of both modes and the
+constraints that the sign-off command read at SS in its run on the same final
+database (``timing/MODE/SS/effective.sdc`` in the run's output folder,
+``VIEWS_SIGNOFF``). It fails unless the function-mode SDC holds ``scan_en`` at
+0 and each mode's SDC names the same port reference register as sign-off. It
+needs both the views and that run, so ``make release`` runs it after them, for
+A and for B (``check-views-b``), and ``make c-release`` runs ``c-check-views``;
+``make checks`` does not run it. Its planted fault (``check-views-bad``) is a
+copy of the function-mode SDC without the case analysis and with another
+reference register.
+
 The latest placed database is the last of ``spares``, ``resize``,
 ``detail_place``, ``cts``, ``global_route``, ``detail_route`` and ``final`` that
 exists in the build folder.

@@ -1,13 +1,13 @@
 Integration notes
 =================
 
-The unit is delivered as a hardened block. Steppings A and B are released,
-and stepping C is in layout. Stepping A is the closed design. Stepping B is a
-metal-only respin of the final layout of A in which only spare cells are
-rewired. Because A and B have the same outline, pins, power grid, clock tree
-and cell placement, chip integration places either one in the same way.
-Stepping C is a new layout with a smaller outline (Stepping C). Figures are
-from the runs named in the table of the README.
+The unit is delivered as a hardened block. Steppings A, B and C are released.
+Stepping A is the closed design. Stepping B is a metal-only respin of the
+final layout of A in which only spare cells are rewired. Because A and B have
+the same outline, pins, power grid, clock tree and cell placement, chip
+integration places either one in the same way. Stepping C is a new layout with
+a smaller outline (Stepping C). Figures are from the runs named in the table of
+the README.
 
 Views
 -----
@@ -30,13 +30,26 @@ to ``build/views`` and ``make b-views`` writes stepping B's to
    * - ``vfe.v``
      - netlist of the final database, without fill and tap cells
    * - ``vfe_slow.lib``, ``vfe_typical.lib``, ``vfe_fast.lib``
-     - timing models at SS, TT and FF, function mode, each written in a
-       session with only that corner loaded
+     - timing models at SS, TT and FF, function mode with ``scan_en`` held at
+       0, each written in a session with only that corner loaded
    * - ``vfe_slow.spef``, ``vfe_typical.spef``, ``vfe_fast.spef``
      - parasitics of the final layout
    * - ``vfe_func.sdc``, ``vfe_shift.sdc``
      - constraints of each mode as the timer resolved them once the tree was
-       built
+       built, on the extracted parasitics of the final layout at SS
+
+Function mode is delivered as sign-off times it, with ``scan_en`` held at 0
+(``set_case_analysis`` in ``vfe_func.sdc``), so ``scan_en`` has no timing arc
+in the Liberty views. The scan-enable network and the clock gates' test enables
+are timed in the shift mode only. The scan inputs keep the setup and hold
+checks at the first flop of each chain, which sign-off also makes in function
+mode.
+
+Every port budget counts from one register whose clock arrives nearest the mean
+arrival at the registers (Port budgets). Each SDC names it as the
+``-reference_pin`` of its port delays. It is chosen on the extracted wires of
+the final layout at SS, and it is the register that the sign-off timing of
+that layout chose at SS (``make check-views``).
 
 The Liberty views are written from constraints without ``set_driving_cell``,
 because the timing model would otherwise count the clock port's driver into

@@ -746,13 +746,15 @@ synthesis, the testbench and equivalence.
 ``make c-NAME`` runs target ``NAME`` of A in ``build/c`` with the settings of
 C, through a recursive make with ``STEPPING=c BUILD=build/c``. This covers the
 stage targets from ``synth`` to ``final`` (``place`` for detailed placement),
-and ``gds``, ``image``, ``views``, ``checks``, ``checks-bad``, ``ci-place``,
-``check-floorplan``, ``check-floorplan-bad`` and ``power-sources``.
+and ``gds``, ``image``, ``views``, ``checks``, ``checks-bad``, ``check-views``,
+``check-views-bad``, ``ci-place``, ``check-floorplan``, ``check-floorplan-bad``
+and ``power-sources``.
 ``make c-signoff`` builds C up to its GDS and runs the sign-off command on
 ``signoff/vfe_c.toml`` and the checks of C. ``make c-release`` runs
 ``make c-signoff``, the sign-off command under the release bars with its
-output in a separate folder, ``make c-checks-bad`` and ``make c-views``, and it
-ends with ``RELEASE PASS`` or ``RELEASE FAIL``. ``make signoff`` and
+output in a separate folder, ``make c-checks-bad`` and ``make c-views``, then,
+once the sign-off runs have ended, ``make c-check-views`` and its planted fault,
+and it ends with ``RELEASE PASS`` or ``RELEASE FAIL``. ``make signoff`` and
 ``make release`` do not build C.
 
 Detailed routing, both ECO rounds, the ECO routing of B and all sign-off runs

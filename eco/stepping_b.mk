@@ -5,7 +5,8 @@ A_FINAL = $(BUILD)/final
 B_SIGNOFF_CONFIG ?= signoff/vfe_b.toml
 PYTHON_EXE ?= python3
 
-.PHONY: b-source b-synth b-cones b-eco b-gds xor m1-changes check-xor-bad check-spares-b check-spares-used-b-bad checks-b signoff-b
+.PHONY: b-source b-synth b-cones b-eco b-gds xor m1-changes check-xor-bad check-spares-b check-spares-used-b-bad checks-b signoff-b \
+  check-views-b
 b-source: $(B_SOURCE)/design.json
 b-synth: $(B_BUILD)/synth/$(DESIGN).v
 b-cones: $(B_BUILD)/cones/cones.json
@@ -117,6 +118,11 @@ signoff-b: $(B_FINAL)/$(DESIGN).gds
 	@status=0; $(SERIAL) signoff run -j $(THREADS) -D build=$(BUILD) $(B_SIGNOFF_CONFIG) || status=1; \
 	  for target in xor check-xor-bad m1-changes checks-b check-spares-used-b-bad; do \
 	    $(MAKE) --no-print-directory $$target || status=1; done; exit $$status
+
+# B's views against B's sign-off run
+check-views-b:
+	$(MAKE) --no-print-directory check-views BUILD=$(B_BUILD) CHECKS_WORK=$(B_BUILD)/checks \
+	  VIEWS_SIGNOFF=build/signoff/$(basename $(notdir $(B_SIGNOFF_CONFIG)))
 
 # B's hand-off views, as A's
 .PHONY: b-views $(B_BUILD)/views

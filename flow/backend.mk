@@ -145,19 +145,21 @@ $(BUILD)/final/$(DESIGN)_clock.png: $(BUILD)/final/$(DESIGN).odb flow/clock_imag
 # $(call views,final folder,views folder)
 VIEW_CORNERS = slow typical fast
 VIEW_MODES = func shift
+# function mode holds scan_en low, as sign-off times it; the Liberty views are of function mode
+VIEW_ENV_func = SCAN_ENABLE=0
 define views
 $(2): $(foreach corner,$(VIEW_CORNERS),$(2)/$(DESIGN)_$(corner).lib $(2)/$(DESIGN)_$(corner).spef) \
   $(foreach mode,$(VIEW_MODES),$(2)/$(DESIGN)_$(mode).sdc) $(2)/$(DESIGN).lef $(2)/$(DESIGN).gds $(2)/$(DESIGN).v
-$(2)/$(DESIGN)_%.lib $(2)/$(DESIGN)_%.spef: $(1)/$(DESIGN).odb flow/views.tcl | libs
+$(2)/$(DESIGN)_%.lib $(2)/$(DESIGN)_%.spef: $(1)/$(DESIGN).odb flow/views.tcl $(SDC) | libs
 	@mkdir -p $$(@D)
 	grep -v set_driving_cell $(SDC) >$$(@D)/views_$$*.sdc
-	$(TREE_BUILT) CORNER=$$* MODE=func INPUT=$$< OUTPUT=$$(@D)/$(DESIGN)_$$*.lib VIEW_SDC=$$(@D)/views_$$*.sdc \
+	$(TREE_BUILT) $(VIEW_ENV_func) CORNER=$$* INPUT=$$< OUTPUT=$$(@D)/$(DESIGN)_$$*.lib VIEW_SDC=$$(@D)/views_$$*.sdc \
 	  $$(MEASURE) $(OPENROAD) -log $$(@D)/views_$$*.log flow/views.tcl
-$(2)/$(DESIGN)_%.sdc: $(1)/$(DESIGN).odb flow/views.tcl constraints/vfe_%.sdc | libs
+$(2)/$(DESIGN)_%.sdc: $(1)/$(DESIGN).odb $(2)/$(DESIGN)_slow.spef flow/views.tcl constraints/vfe_%.sdc | libs
 	@mkdir -p $$(@D)
 	grep -v set_driving_cell constraints/vfe_$$*.sdc >$$(@D)/views_$$*.sdc
-	$(TREE_BUILT) CORNER=slow MODE=$$* INPUT=$$< OUTPUT=$$@ VIEW_SDC=$$(@D)/views_$$*.sdc \
-	  $$(MEASURE) $(OPENROAD) -log $$(@D)/views_$$*.log flow/views.tcl
+	$(TREE_BUILT) $$(VIEW_ENV_$$*) CORNER=slow INPUT=$$< OUTPUT=$$@ VIEW_SDC=$$(@D)/views_$$*.sdc \
+	  SPEF=$$(@D)/$(DESIGN)_slow.spef $$(MEASURE) $(OPENROAD) -log $$(@D)/views_$$*.log flow/views.tcl
 $(2)/$(DESIGN).lef: $(2)/$(DESIGN)_slow.lib
 $(2)/$(DESIGN).gds $(2)/$(DESIGN).v: $(2)/%: $(1)/% $(1)/$(DESIGN).gds
 	@mkdir -p $$(@D)
@@ -173,13 +175,14 @@ signoff: $(BUILD)/final/$(DESIGN).gds
 	  $(MAKE) checks || status=1; $(MAKE) signoff-b || status=1; exit $$status
 
 # release: the sign-off above, then both steppings under the release bars on that same build, each
-# in a folder of its own, then both steppings' hand-off views; every step runs even after a failure
+# in a folder of its own, then both steppings' hand-off views and their check; every step runs even after a failure
 release:
 	@status=0; $(MAKE) --no-print-directory signoff || status=1; \
 	  $(SERIAL) signoff run --release -j $(THREADS) --out $(BUILD)/signoff/vfe_release $(SIGNOFF_CONFIG) || status=1; \
 	  $(SERIAL) signoff run --release -j $(THREADS) -D build=$(BUILD) --out $(BUILD)/signoff/vfe_b_release \
 	    $(B_SIGNOFF_CONFIG) || status=1; \
 	  $(MAKE) --no-print-directory views b-views || status=1; \
+	  $(MAKE) --no-print-directory check-views check-views-bad check-views-b || status=1; \
 	  if [ $$status = 0 ]; then echo 'RELEASE PASS'; else echo 'RELEASE FAIL'; fi; exit $$status
 
 clean-backend:

@@ -6,13 +6,26 @@ read_db $::env(INPUT)
 set folder [file dirname $::env(OUTPUT)]
 set design [[ord::get_db_block] getName]
 
-# the views' SDC has no driving cell, because the timing model would count the clock port's
-# driver into every arc and show the top better hold than the block has.
+# parasitics of the final layout, extracted for the corner's view or read from the slow one's
 set ::clock_tree_built 1
-source $::env(RC_TCL)
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+if {[info exists ::env(SPEF)]} {
+  set spef $::env(SPEF)
+} else {
+  source $::env(RC_TCL)
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $folder/${design}_$corner.spef
+  write_spef $spef
+}
+
+# The SDC picks the register nearest the mean clock arrival as the port reference when it is
+# read, so the wires are loaded before it, as in sign-off. The SPEF is read again after it,
+# because its port loads are timed wrongly until then.
+# The views' SDC has no driving cell, because the timing model would count the clock port's
+# driver into every arc and show the top better hold than the block has.
+read_spef $spef
 read_sdc $::env(VIEW_SDC)
+read_spef $spef
 
 # the SDC of a mode, as the tool resolved it once the tree is built
 if {[file extension $::env(OUTPUT)] eq ".sdc"} {
@@ -20,8 +33,6 @@ if {[file extension $::env(OUTPUT)] eq ".sdc"} {
   exit
 }
 
-write_spef $folder/${design}_$corner.spef
-read_spef $folder/${design}_$corner.spef
 write_timing_model -library_name ${design}_$corner -cell_name $design $::env(OUTPUT)
 
 if {$corner eq "slow"} {

@@ -21,7 +21,7 @@ C_RTL_PATCH = stepping_c/rtl.patch
 C_MAKE = $(MAKE) --no-print-directory STEPPING=c BUILD=$(C_BUILD) CHECKS_WORK=$(C_BUILD)/checks
 
 C_STAGES = synth floorplan pins pdn global_place spares resize place cts clock_root global_route detail_route eco eco2 final \
-  gds image views checks checks-bad ci-place check-floorplan check-floorplan-bad power-sources
+  gds image views checks checks-bad check-views check-views-bad ci-place check-floorplan check-floorplan-bad power-sources
 .PHONY: c-source $(C_STAGES:%=c-%) c-signoff c-release
 
 # sources with the patches of B, then the RTL patch of C
@@ -45,13 +45,14 @@ c-signoff: c-gds
 	  $(MAKE) --no-print-directory c-checks || status=1; wait $$signoff || status=1; \
 	  tail -n 3 $(C_BUILD)/signoff.log; exit $$status
 
-# release, with checks and views alongside
+# release, with checks and views alongside, and the views against the sign-off run at the end
 c-release: c-gds
 	@status=0; { $(C_SIGNOFF) signoff/vfe_c.toml >$(C_BUILD)/signoff.log 2>&1 && \
 	  $(C_SIGNOFF) --release --out $(C_BUILD)/signoff/vfe_c_release signoff/vfe_c.toml \
 	    >$(C_BUILD)/signoff_release.log 2>&1; } & signoff=$$!; \
 	  for target in c-checks c-checks-bad c-views; do $(MAKE) --no-print-directory $$target || status=1; done; \
 	  wait $$signoff || status=1; \
+	  for target in c-check-views c-check-views-bad; do $(MAKE) --no-print-directory $$target || status=1; done; \
 	  tail -n 3 $(C_BUILD)/signoff.log $(C_BUILD)/signoff_release.log; \
 	  if [ $$status = 0 ]; then echo 'RELEASE PASS'; else echo 'RELEASE FAIL'; fi; exit $$status
 endif
