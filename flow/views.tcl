@@ -24,7 +24,22 @@ if {[info exists ::env(SPEF)]} {
 # The views' SDC has no driving cell, because the timing model would count the clock port's
 # driver into every arc and show the top better hold than the block has.
 read_spef $spef
+
+# OpenSTA passes no clock edge through a clock gate whose test enable is held at 1, so in shift
+# mode the registers behind the gates would have no arrival and the reference register would be
+# chosen among the rest. Case analysis is therefore set only after the SDC has chosen it, which
+# gives the choice that sign-off makes; the clock path has the same cells and wires in both modes.
+set held_cases {}
+rename set_case_analysis set_case_analysis_now
+proc set_case_analysis {args} {
+  lappend ::held_cases $args
+}
 read_sdc $::env(VIEW_SDC)
+rename set_case_analysis {}
+rename set_case_analysis_now set_case_analysis
+foreach case $held_cases {
+  set_case_analysis {*}$case
+}
 read_spef $spef
 
 # the SDC of a mode, as the tool resolved it once the tree is built
