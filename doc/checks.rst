@@ -75,8 +75,9 @@ threads.
 constraints that the sign-off command read at SS in its run on the same final
 database (``timing/MODE/SS/effective.sdc`` in the run's output folder,
 ``VIEWS_SIGNOFF``). It fails unless the function-mode SDC holds ``scan_en`` at
-0 and each mode's SDC names the same port reference register as sign-off. It
-needs both the views and that run, so ``make release`` runs it after them, for
+0 and each mode's SDC names the same port reference register as sign-off, and
+it reports the registers that sign-off chose at the other corners. It needs
+both the views and that run, so ``make release`` runs it after them, for
 A and for B (``check-views-b``), and ``make c-release`` runs ``c-check-views``;
 ``make checks`` does not run it. Its planted fault (``check-views-bad``) is a
 copy of the function-mode SDC without the case analysis and with another

@@ -49,7 +49,10 @@ Every port budget counts from one register whose clock arrives nearest the mean
 arrival at the registers (Port budgets). Each SDC names it as the
 ``-reference_pin`` of its port delays. It is chosen on the extracted wires of
 the final layout at SS, and it is the register that the sign-off timing of
-that layout chose at SS (``make check-views``).
+that layout chose at SS (``make check-views``). At TT and FF sign-off takes
+the register nearest that corner's own mean. In A, B and C the register of
+the views lies at most 0.5 ps from the mean at TT and 0.6 ps at FF (run record
+Hand-off views).
 
 The Liberty views are written from constraints without ``set_driving_cell``,
 because the timing model would otherwise count the clock port's driver into

@@ -120,9 +120,10 @@ signoff-b: $(B_FINAL)/$(DESIGN).gds
 	    $(MAKE) --no-print-directory $$target || status=1; done; exit $$status
 
 # B's views against B's sign-off run
+B_VIEWS_SIGNOFF ?= build/signoff/$(basename $(notdir $(B_SIGNOFF_CONFIG)))
 check-views-b:
 	$(MAKE) --no-print-directory check-views BUILD=$(B_BUILD) CHECKS_WORK=$(B_BUILD)/checks \
-	  VIEWS_SIGNOFF=build/signoff/$(basename $(notdir $(B_SIGNOFF_CONFIG)))
+	  VIEWS_SIGNOFF=$(B_VIEWS_SIGNOFF)
 
 # B's hand-off views, as A's
 .PHONY: b-views $(B_BUILD)/views

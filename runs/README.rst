@@ -9,6 +9,12 @@ before and after. Slack is at the slow corner in function mode, in ps.
 ``stepping-c-layout.png`` and ``stepping-c-clock-tree.png`` are drawn the same
 way from C's final database of the development build (``make c-image``).
 
+Two records have no row, because they are not runs of the flow or of the
+sign-off command: ``2026-keypoint-latency.rst`` (latency simulations on
+scratch cases) and ``2026-views.rst`` (the hand-off views of A, B and C written
+again from rebuilt final databases, with the sign-off timing of those
+databases).
+
 .. list-table::
    :header-rows: 1
 
