@@ -22,8 +22,11 @@ Builds
 The final databases of A, B and C were rebuilt from commit 5b9f814 (release
 1.1, whose flow for A and B is that of release 1.0) in a fresh clone with an
 empty build folder, at 8 threads, with ``make gds``, ``make b-gds`` and
-``make c-gds``. The stage stamps of A read the same at the later commits of
-this change (``tools/stamps.mk``: ``STAMPS SAME`` for all 14 stages).
+``make c-gds``. At commit 835c600 of this change the stage stamps of that
+build read the same (``tools/stamps.mk``, ``STAMPS SAME``): all 14 of A, B's
+``b-synth``, ``b-cones`` and ``b-eco``, and all 15 of C. B's ``b-source``
+stamp reads changed, because the documents that it copies changed; its
+synthesis stamp hashes only the RTL and the script.
 
 .. list-table::
    :header-rows: 1
