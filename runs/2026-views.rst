@@ -174,7 +174,8 @@ unconstrained endpoint in its report::
 After the fix it prints ``FAIL unconstrained endpoints: 1``, and ``make
 check-unconstrained-bad`` passes. ``.ci/run`` at commit 52d30f0, in a fresh
 clone with an empty home folder, gave ``ci: 13 passed, 0 failed`` in 24 min 51
-s, beside C's detailed routing.
+s, beside C's detailed routing, and the same at commit 74a634b, with the views
+changes, in 20 min 7 s on an otherwise idle machine.
 
 Not run
 -------
